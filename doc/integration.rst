@@ -1,0 +1,164 @@
+Carnallite-DMM integration notes
+================================
+
+The engine is delivered as a hard block, level ``dmm``, one beside each processor cluster. It is a
+strip of aspect ratio 5:1 with the cluster on its north edge and the operand network on its south
+edge, planned at about 365 x 73 um. The outline is fixed at RTL freeze, and its figure is in the
+LEF and the run records.
+
+Two revisions ship. The base revision ``dmm`` has the read responses on the west third of the
+south edge. The ECO revision ``dmm_eco`` moves them to the east third, where the relocated port of
+the operand network lands, and is timed to tighter port budgets. The clock tree, the macros, the
+outline, the read latency and every other pin are the same in both, and ``dmm_eco`` is equivalent
+to the frozen RTL. Which one is used depends on the operand network's floorplan.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - Edge
+     - Ports
+     - Position
+   * - North
+     - Step bus: ``step_rd0_*``, ``step_rd1_*``, ``step_wr_*``, ``step_boundary`` (114 inputs)
+     - Centred
+   * - South
+     - ``resp0_valid``, ``resp0_data[63:0]``, ``resp1_valid``, ``resp1_data[63:0]`` (130 outputs)
+     - West third in ``dmm``, east third in ``dmm_eco``
+   * - South
+     - ``stat_*`` (7 outputs)
+     - West third in both revisions
+   * - West
+     - ``clk``
+     - About 15 um above the south-west corner
+   * - West
+     - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Near ``clk``
+
+The exact positions and the pin order of each revision are in its LEF. Inside the block, signals
+route on M1 to M7, and M8 and M9 carry the power grid.
+
+Port timing
+-----------
+
+Every input goes straight into a flip-flop and every output comes straight from one. The budgets
+below are the delay outside the block, counted from the mean clock arrival at the block's port
+registers, with a minimum of 0 ps. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and
+outputs to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Mode
+     - ``dmm`` (ps)
+     - ``dmm_eco`` (ps)
+   * - Step bus inputs
+     - func
+     - 530 (45%)
+     - 590 (50%)
+   * - ``resp0_*``, ``resp1_*``
+     - func
+     - 470 (40%)
+     - 650 (55%)
+   * - ``stat_*``
+     - func
+     - 530 (45%)
+     - 530 (45%)
+   * - Every port
+     - shift
+     - 4000 (40%)
+     - 4000 (40%)
+
+``clk`` runs at 850 MHz (``core_clk``) in operation and at 100 MHz (``scan_clk``) in scan shift.
+Skew inside the block is at most 80 ps over every register. The insertion delay from the ``clk``
+pin is given in the run records. ``rst_n`` is asynchronous and is synchronized inside the block,
+and ``scan_en`` is static in operation.
+
+Reset
+-----
+
+The reset rules are in the interface document, section Reset. Every register in the block is
+reset synchronously, so ``clk`` must run while ``rst_n`` is low. The bank and buffer memories keep
+their contents through a reset.
+
+Power
+-----
+
+The block's supply pins are VDD and VSS on M9. They are pad-wide and sit at the chip's bump
+positions, a bump of each rail about every 50 um, and the block's static IR drop is analysed with
+those pins as the only feed points. The block is held to 3% per rail from its own pins, so the
+drop of the chip's grid between the bumps and these pins comes on top of it and must be budgeted
+at the chip level.
+
+The SRAM power assumed for the IR analysis is given below. Both figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 12 14 14
+
+   * - Use
+     - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - Bank, 256x64 single port
+     - ``fakeram_256x64``
+     - 8
+     - 3.0
+     - 24.0
+   * - Buffer, 128x64 two port
+     - ``fakeregfile_128x64``
+     - 6
+     - 1.5
+     - 9.0
+
+The macros have only a typical timing view, which is timed with a 10% derate. Every timing and
+power figure that rests on the macros is therefore an estimate, and the hand-off Liberty of the
+block carries the same limitation.
+
+Scan
+----
+
+The block has full scan in 8 chains, from ``scan_in[N]`` to ``scan_out[N]``, shifted at
+100 MHz with ``scan_en`` high. Every clock gate passes the clock while ``scan_en`` is high, and
+the memories are not in the chains. The scan flops have only an inverting output, so every stage
+inverts the data, and a chain with an odd number of flops delivers the complement of what was
+shifted in. The length and parity of each chain are given in the run records.
+
+Hand-off views
+--------------
+
+``make views`` builds the following for both revisions from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the block
+   * - LEF
+     - Abstract with outline, pins and obstructions
+   * - Liberty
+     - Timing model of the block (an estimate, see `Power`_)
+   * - Netlist
+     - Verilog netlist of the routed block, with the scan chains stitched
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints of the modes ``func`` and ``shift``, with the revision's port budgets
+
+What the chip must keep
+-----------------------
+
+The engine has no handshake and never stalls, so its results are correct only while the traffic
+keeps the rules in the interface document, section Schedule rules, which cover bank conflicts and
+the drain. The cluster's compiler keeps them. A break is reported on the status outputs and is not
+recovered. The chip's reset sequence must keep the rules in the interface document, section Reset,
+and ``scan_en`` must be held at 0 in operation.

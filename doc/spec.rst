@@ -1,0 +1,347 @@
+Carnallite-DMM specification
+============================
+
+Carnallite-DMM is the design-memory model engine of the emulation chip. One engine sits beside each
+processor cluster, holds up to 16 emulated memories in eight 256x64 banks (16 KB), and gives them
+emulated-cycle semantics: every write of an emulated cycle lands at the cycle's boundary, and every
+read during the cycle sees the contents from before it. The block is built flat in ASAP7 at
+850 MHz as the level ``dmm`` (top module ``dmm``).
+
+The ports, their timing, the status encodings, the schedule rules and the reset are given in the
+Carnallite-DMM interface document. This document describes how the engine meets them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Contents
+   * - Step port
+     - ``dmm_step_port``
+     - S0 input registers at the pins, configuration decode, boundary strobe
+   * - Address map
+     - ``dmm_addr_map``
+     - 16 x (11-bit base, 12-bit size) flop table, range check, base + offset
+   * - Write staging
+     - ``dmm_write_stage``, ``dmm_tag_array``
+     - Two tag arrays of 128 entries, each entry with three comparators, coalescing and
+       allocation, the six buffer macros
+   * - Hit check
+     - ``dmm_hit_check``
+     - Draining-epoch match, forwarding reads, final select, response and status registers
+   * - Commit sequencer
+     - ``dmm_commit``
+     - Epoch swap, drain picker and its candidate registers, drain pipeline, overrun detection,
+       entry counters
+   * - Banks
+     - ``dmm_banks``
+     - Eight bank wrappers, port steering (read 0, read 1, drain), the two 8:1 read muxes,
+       conflict detection
+
+Wrappers: ``dmm_sram_bank`` (fakeram_256x64), ``dmm_sram_buffer`` (fakeregfile_128x64),
+``dmm_clock_gate`` (ICGx1 cell, test enable on ``scan_en``) and ``dmm_reset_sync`` (two-flop
+synchronizer with synchronous flops).
+
+Pipeline
+--------
+
+A request presented in cycle 0 is captured at edge 1. Each stage ends at the edge named. A
+macro's own input register is the stage boundary in front of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Stage
+     - Ends at
+     - Read ports
+     - Write port
+   * - S0
+     - edge 1
+     - capture at the pins
+     - capture at the pins
+   * - S1
+     - edge 2
+     - map lookup, range check, ``base + offset``. The bank bits ``base[2:0] + offset[2:0]`` go to
+       the drain picker in this cycle.
+     - same. A configuration packet in S0 writes its map entry at edge 2.
+   * - S2
+     - edge 3
+     - compare with the draining epoch's tags, encode the hit index. Buffer copies 0 and 1 of
+       both epochs and the banks sample their addresses at edge 3.
+     - compare with the filling epoch's tags, choose the hit entry or the next free one, write
+       tag, valid and pending. The three buffer copies of the filling epoch are written at edge 3.
+   * - S3
+     - edge 4
+     - macro outputs, bank 8:1 mux, epoch select of the buffer copy. Bank word and buffer word
+       registered.
+     -
+   * - S4
+     - edge 5
+     - ``hit ? buffer word : bank word``, zero on a range error or conflict. Response and status
+       registers.
+     -
+
+The read latency is exactly 5 clocks. Status bits that are known earlier (write range at S1,
+overflow and overrun at S2) are delayed to leave in the same cycle as the responses of the same
+step.
+
+Write coalescing is the one-clock loop in S2. The compare of write N sees the tag that write N-1
+wrote at the previous edge. The next free entry is the filling epoch's entry counter, because an
+epoch only grows until its swap, so allocation needs no priority encoder.
+
+The boundary strobe travels with the write pipeline. The epoch select flips at the end of the
+strobe's S2, so the last write of the emulated cycle lands in its tags at the same edge as the swap.
+At the swap the old draining epoch's valid and pending bits clear and it becomes the filling epoch.
+A read captured one clock after the strobe checks the new draining epoch in its own S2. Reads of the
+strobe's own clock still check the old one.
+
+Each read compares against both epochs and each epoch's array encodes its own hit index, so the
+buffer read address needs no epoch mux. The epoch select is applied to the registered hit flags
+and to the buffer word in S3.
+
+Drain picker
+------------
+
+For a bank write at edge e the pick happens in cycle e-2 and can only use the bank bits of the two
+reads in S1 in that cycle. A 128-way pick does not fit in that cycle, so the picker keeps one
+registered candidate per bank.
+
+Candidate registers
+   For every bank b, a valid bit, the entry number and the row of the lowest-numbered unpicked
+   entry of the draining epoch in bank b. Each entry keeps its bank as a one-hot field, so the
+   per-bank pending masks are plain AND gates.
+
+Candidate refill
+   In every cycle the refill logic finds, for each bank, the lowest pending entry of that bank
+   other than the bank's current candidate and other than the entry picked in the previous cycle
+   (whose pending bit is cleared one clock after the pick). A bank's candidate register loads
+   this value when the bank is picked or its candidate is empty. At a swap all candidates are
+   cleared, so the first pick comes two clocks after the swap.
+
+Pick
+   In cycle e-2 the eight candidates are masked with the decoded bank bits of the two reads in
+   S1 (valid reads only, range not checked) and the lowest free bank wins. Its entry number goes
+   straight to the read address of buffer copy 2 of the draining epoch, which samples it at edge
+   e-1. The pick (bank, row, epoch) is registered at edge e-1.
+
+Bank write
+   In cycle e-1 the copy-2 output and the registered row and bank drive the bank's write port,
+   and the bank samples them at edge e. No read samples that bank at edge e, because its read was
+   in S1 in cycle e-2.
+
+Counters
+   Each epoch has an entry counter. The filling epoch's counter is the next free entry. At a swap
+   the draining counter takes the filling epoch's final count, and it drops by one at every pick.
+   ``stat_overrun`` is raised when the draining counter, less a pick in the swap's own clock, is not
+   zero at the swap. ``stat_drain_busy`` is registered from the next draining count and the pick of
+   the current clock.
+
+The tags of the draining epoch stay valid for hits until the next swap, so a read never races a
+drain.
+
+The picker never idles while a free bank holds a candidate, and it picks in the order given in the
+interface document, section Pick order. A single-port bank that is read in every clock can take no
+drain write (design review, R1), so the 256-clock drain holds only while the reads keep the drain
+rule in the interface document, section Drain. The picker does not check the rule. A schedule that
+breaks it shows as ``stat_overrun`` at the next swap.
+
+Clock gating and reset
+----------------------
+
+Each tag entry, each address map entry and each wide pipeline register is clocked through its own
+``dmm_clock_gate``. A synchronous reset cannot act through a closed gate, so the internal reset,
+and for tag entries the swap clear, are ORed into every gate's enable. Without this, the valid and
+pending bits of an entry that is not written after power-up stay unknown, and the drain writes
+random words into the banks (design review, R3).
+
+The reset itself, its minimum length and the first clock that accepts a request are specified in
+the interface document, section Reset. Every register resets synchronously from the internal
+reset, because the ASAP7 scan flop (SDFH) has no asynchronous reset, so the clock must run during
+reset. ``dmm_reset_sync`` passes both edges of ``rst_n`` through its two flops. When ``rst_n``
+rises close to an edge, the first stage can resolve late and the internal reset releases one clock
+later (design review, R5), so the interface gives the worst case as the first accepted clock.
+
+Size
+----
+
+The customer's estimate for the block is about 48,000 placed standard cells. The design review
+estimated the synthesized size at ENTRIES = 128 at about 28,000 cells with 4,400 flops, well below
+it.
+After the first synthesis, ENTRIES is set within 96 to 128 to come nearest 48,000. If the count
+stays below 48,000 at 128 entries, the planned size is corrected rather than padded, because every
+cell must serve the function. The measured count is given in the run records.
+
+Floorplan
+---------
+
+The block is a strip of aspect ratio 5:1 between the processor cluster (north) and the operand
+network (south). The data flow runs along the strip, so positions along x matter most.
+
+The outline is derived from the customer's size estimate. The standard cells take about
+6,000 um2 (48,000 cells, 4,300 of them flops). The macros take 7,303.3 um2: eight banks of
+16.72 x 42.00 um (702.24 um2 each, 5,617.9 um2 in all) and six buffers of 8.36 x 33.60 um
+(280.90 um2 each, 1,685.4 um2 in all). At the starting utilization of 50%, with cells and macros
+counted over the core, the core is about 26,600 um2, which is about 365 x 73 um at 5:1. The outline
+is fixed at RTL freeze from the measured area of the scan netlist, because scan flops add about
+300 um2. The measured figure is given in the run records.
+
+The 14 macros stand in one row flush with the north core edge. All macro pins are on M4 on the
+left edge, so the macros are placed in facing pairs, one in MY and one in R0, that share a pin
+channel of about 8 um. Banks lie towards both ends of the row, with no more than two side by side
+(see `Power grid and IR drop`_). The six buffer macros lie towards the centre, close to the tag
+arrays that address them. The row needs 183.9 um of macro width and about 56 um for the seven
+channels, which leaves about 125 um of the 365 um for the centre gap and the space between the
+pairs.
+
+A gap in the row at the centre takes the step bus pins, the S0 and S1 registers and the address
+map, so the three address broadcasts into the tags start from the middle and each runs half the
+strip. The tag arrays fill the band under the macro row around the centre, each epoch's array
+nearer its own three buffer macros. The bank macros are 42 um tall, so the band under them is
+about 31 um high.
+
+The response registers sit on the south edge near the east end of its west third (at about
+x = 120 um). From there the base pins are close, and the ECO's pins in the east third are about
+125 to 245 um away. A band along the south edge is kept below full density for the ECO's repeaters. The
+ECO may add or move at most 2% of the instances, about 560 at the review's size estimate, which
+leaves room for about four repeaters on each of the 130 response nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Position
+   * - North
+     - Step bus, 114 inputs
+     - Centred, in the gap of the macro row
+   * - South
+     - ``resp0_*``, ``resp1_*`` (130 outputs)
+     - West third (ECO: east third)
+   * - South
+     - ``stat_*`` (7 outputs)
+     - West third
+   * - West
+     - ``clk``
+     - About 15 um above the south-west corner
+   * - West
+     - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Near ``clk``, below the macro row
+
+Clocking
+--------
+
+The engine has one clock domain. The SDC defines ``core_clk`` (1176 ps, 850 MHz) in mode ``func``
+and ``scan_clk`` (10 ns, 100 MHz) in mode ``shift``, both on the port ``clk``. Mode ``func`` sets
+``scan_en`` to 0 by case analysis and mode ``shift`` sets it to 1. Setup uncertainty is 35 ps and
+hold uncertainty 8 ps, with 5% OCV derates, setup checked at SS 0.63 V 100 C and hold at SS and FF.
+The macros have only a typical timing view, so they get a 10% derate.
+
+The ``clk`` pin is on the west edge at about 15 um, in the cell band under the macro row. At mid
+height it would face a bank, and the banks (from 31 to 73 um) leave no buffer sites over 166 um of
+the west and east ends (design review, R7). The tree builder makes the whole tree from that pin,
+with clock wires estimated on M5. The macro clock pins hang on the same tree and are reached
+through the pin channels.
+
+We use no hand-built trunk. A buffered M5 trunk adds about 0.5 ps per um at SS, so taps at 20 um
+and 345 um would differ by about 165 ps, and the tree builder does not balance across taps
+(design review, R4). Skew must be at most 80 ps over every register.
+
+The macro clocks are planned to arrive about 30 ps early at FF. With a flop's clock-to-output
+delay this covers the macros' 50 ps input hold without a delay chain on every pin. At SS the same
+offset grows to about 50 ps, which is charged to every path into a macro in `Timing budgets`_.
+
+Timing budgets
+--------------
+
+The usable period at SS is 1176 ps less 35 ps of setup uncertainty and about 5% OCV (59 ps), so
+about 1080 ps. A path into a macro also loses the macro clock's early arrival (about 50 ps at SS)
+and the macro's 50 ps setup, which leaves about 980 ps. A path out of a bank starts with the
+macro's 218 ps clock-to-output, 240 ps with the 10% derate.
+
+The estimates below are at SS with LVT cells. Port paths include the delay outside the block,
+with a flop clock-to-output of about 90 ps (SDFH at SS) and buffered M5 wire at about 0.5 ps per
+um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Path
+     - Estimate (ps)
+     - Available (ps)
+   * - S2 read hit: broadcast to 2 x ENTRIES entries, compare, epoch select, encode, buffer
+       address setup
+     - 550
+     - 980
+   * - S2 coalescing loop: compare, any-match, entry enable, ICG enable setup
+     - 600
+     - 1080
+   * - S2 drain pick: map mux, 3-bit add, mask of eight registered candidates, choice, copy-2
+       address setup
+     - 820
+     - 980
+   * - S3 bank read: clock-to-output with derate, 8:1 mux across about 250 um
+     - 550
+     - 1080
+   * - Step input, base: 530 outside, one buffer and setup inside
+     - 600
+     - 1080
+   * - Step input, ECO: 590 outside
+     - 660
+     - 1080
+   * - Response output, base: clock-to-output, short wire, 470 outside
+     - 580
+     - 1080
+   * - Response output, ECO: clock-to-output, up to 245 um of wire, 650 outside
+     - 860
+     - 1080
+
+The drain pick is the tightest path. Without the registered candidates a 128-way pick was
+estimated at 1300 to 1500 ps (design review, R2). The coalescing loop cannot be pipelined, because
+each write must see the allocation of the one before it.
+
+Placed timing at SS must be within 5% of the period before routing starts, so the worst setup
+slack after global placement must be no worse than -59 ps. A larger miss goes back to the
+floorplan or the RTL, because repair after routing is not expected to recover it.
+
+Power grid and IR drop
+----------------------
+
+The grid uses M1 and M2 followpins on the cell rows, M5 and M6 straps, sparse M7 straps that join
+M6 to the mesh, and an M8 and M9 mesh. M7 straps are kept sparse because M7 also carries signals.
+The macro supply pins are horizontal M4 stripes, and the M5 straps that cross the macros connect
+them. Signals use M1 to M7 only.
+
+Static IR drop is analysed at typical with VDD and VSS fed at the chip's bump positions, a bump of
+each rail about every 50 um. The block's supply pins are pad-wide on M9 at those positions, not
+whole straps, so the analysis sees the crowding that the chip will have. The macro power is taken
+as 3.0 mW per bank and 1.5 mW per buffer macro (24 mW and 9 mW in all). Both are estimates. The
+drop must stay under 3% per rail.
+
+Near the banks the power density is about twice the strip's average, so the M8 and M9 mesh is
+densest over them. Four banks side by side draw 12 mW in 83 x 42 um, about 3.4 W/mm2, and were
+estimated at about 5.8% with point feeds and 3.0% with pad-wide feeds (design review, R6). A pair
+of banks is about 41 um wide and fits within one bump pitch, so no more than two banks stand side
+by side.
+
+Scan
+----
+
+The engine has full scan. RTL and synthesis use plain flops, and an odb script swaps every flop
+for an SDFH scan flop after floorplan. After global placement the flops are stitched into 8
+chains by location, balanced in length (about 550 flops each for the estimated 4,400 flops). SDFH
+has only a QN output, so every stage inverts, and a chain inverts as many times as it has flops.
+The length and parity of each chain are given in the run records.
+
+Every ``dmm_clock_gate`` has its test enable (SE) on ``scan_en``, so the gates pass the clock in
+shift. No chain ends on the first stage of ``dmm_reset_sync``, because that flop samples
+``rst_n`` asynchronously and its output can be metastable, which must not reach ``scan_out``.
+The memories are not in the chains.
+
+.. include:: model_checking.rst
