@@ -1,0 +1,215 @@
+// Commit sequencer: epoch swap, drain picker, drain pipeline and entry counters.
+// For every bank a candidate register holds the lowest unpicked entry of the draining
+// epoch in that bank, refilled a clock ahead from the pending bits. In the pick cycle
+// only those eight candidates are masked with the banks of the two reads in S1, and
+// the lowest free bank wins. Copy 2 is read at the next edge and the bank is written
+// one edge later, when no read can sample that bank.
+module dmm_commit #(
+  parameter int ENTRIES    = 128,
+  parameter int INDEX_BITS = $clog2(ENTRIES),
+  parameter int COUNT_BITS = $clog2(ENTRIES + 1)
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  input  logic                          boundary_s0,
+  input  logic                          allocate,
+  input  logic                          read0_valid_s0,
+  input  logic [2:0]                    read0_bank,
+  input  logic                          read1_valid_s0,
+  input  logic [2:0]                    read1_bank,
+  input  logic [1:0][ENTRIES-1:0]       pending,
+  input  logic [1:0][ENTRIES-1:0][10:0] tag,
+  input  logic [1:0][63:0]              copy2_data,
+
+  output logic                          fill_epoch,
+  output logic                          swap,
+  output logic [INDEX_BITS-1:0]         fill_index,
+  output logic                          full,
+  output logic [1:0]                    drained,
+  output logic [INDEX_BITS-1:0]         drained_index,
+  output logic [1:0]                    drain_enable,
+  output logic [INDEX_BITS-1:0]         drain_address,
+  output logic [7:0]                    drain_write,
+  output logic [7:0]                    drain_row,
+  output logic [63:0]                   drain_data,
+  output logic                          overrun,
+  output logic                          drain_busy
+);
+
+  localparam int SPAN = 1 << INDEX_BITS;
+
+  logic                   drain_epoch;
+  logic [COUNT_BITS-1:0]  fill_count;
+  logic [COUNT_BITS-1:0]  drain_count;
+  logic [COUNT_BITS-1:0]  fill_count_next;
+  logic [COUNT_BITS-1:0]  drain_count_less;
+
+  logic [7:0]                 candidate_valid;
+  logic [7:0][INDEX_BITS-1:0] candidate_index;
+  logic [7:0][7:0]            candidate_row;
+  logic [7:0]                 refill_valid;
+  logic [7:0][INDEX_BITS-1:0] refill_index;
+  logic [7:0][7:0]            refill_row;
+
+  logic [7:0]            pick_bank;
+  logic [7:0]            pick_row;
+  logic [INDEX_BITS-1:0] pick_index;
+  logic                  pick_epoch;
+  logic                  pick_live;
+
+  logic [7:0] read_busy;
+  logic [7:0] free;
+  logic [7:0] winner;
+  logic       pick_any;
+  logic [7:0] pick_row_next;
+
+  logic [ENTRIES-1:0]      drain_pending;
+  logic [ENTRIES-1:0][2:0] drain_bank;
+  logic [ENTRIES-1:0][7:0] drain_tag_row;
+  logic [ENTRIES-1:0]      previous;
+
+  // epoch swap and entry counters
+  always_ff @(posedge clk) begin
+    swap <= boundary_s0 & ~reset;
+  end
+
+  assign drain_epoch      = ~fill_epoch;
+  assign fill_count_next  = fill_count + COUNT_BITS'(allocate);
+  assign drain_count_less = drain_count - COUNT_BITS'(pick_any);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_epoch  <= 1'b0;
+      fill_count  <= '0;
+      drain_count <= '0;
+    end else if (swap) begin
+      fill_epoch  <= ~fill_epoch;
+      fill_count  <= '0;
+      drain_count <= fill_count_next;
+    end else begin
+      fill_count  <= fill_count_next;
+      drain_count <= drain_count_less;
+    end
+  end
+
+  assign fill_index = fill_count[INDEX_BITS-1:0];
+  assign full       = (fill_count == COUNT_BITS'(ENTRIES));
+  assign overrun    = swap & (drain_count_less != '0);
+
+  always_ff @(posedge clk) begin
+    drain_busy <= ~reset & (pick_any | (swap ? (fill_count_next != '0) : (drain_count_less != '0)));
+  end
+
+  // draining epoch view
+  for (genvar i = 0; i < ENTRIES; i++) begin : entry
+    assign drain_pending[i] = pending[drain_epoch][i];
+    assign drain_bank[i]    = tag[drain_epoch][i][2:0];
+    assign drain_tag_row[i] = tag[drain_epoch][i][10:3];
+    assign previous[i]      = pick_live & (pick_index == INDEX_BITS'(i));
+  end
+
+  // A pick clears its pending bit one clock after the pick register loads, so the
+  // refill leaves that entry out itself. A pick of the epoch before the swap must
+  // neither be left out nor clear anything.
+  assign pick_live     = (|pick_bank) & (pick_epoch == drain_epoch);
+  assign drained[0]    = pick_live & ~pick_epoch;
+  assign drained[1]    = pick_live & pick_epoch;
+  assign drained_index = pick_index;
+
+  // candidate refill
+  for (genvar b = 0; b < 8; b++) begin : bank
+    logic [ENTRIES-1:0] eligible;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : entry
+      assign eligible[i] = drain_pending[i]
+                         & (drain_bank[i] == 3'(b))
+                         & ~(candidate_valid[b] & (candidate_index[b] == INDEX_BITS'(i)))
+                         & ~previous[i];
+    end
+
+    // Lowest eligible entry by a tree of 2:1 selects. Each level halves the nodes,
+    // keeps the lower half's row when it has an eligible entry, and adds one bit to
+    // the index.
+    always_comb begin
+      logic [SPAN-1:0]                 node_valid;
+      logic [SPAN-1:0][INDEX_BITS-1:0] node_index;
+      logic [SPAN-1:0][7:0]            node_row;
+
+      node_valid = SPAN'(eligible);
+      node_index = '0;
+      node_row   = '0;
+      for (int i = 0; i < ENTRIES; i++)
+        node_row[i] = drain_tag_row[i];
+
+      for (int level = 0; level < INDEX_BITS; level++) begin
+        for (int j = 0; j < (SPAN >> (level + 1)); j++) begin
+          node_index[j] = node_valid[2 * j] ? node_index[2 * j] : (node_index[2 * j + 1] | INDEX_BITS'(1 << level));
+          node_row[j]   = node_valid[2 * j] ? node_row[2 * j] : node_row[2 * j + 1];
+          node_valid[j] = node_valid[2 * j] | node_valid[2 * j + 1];
+        end
+      end
+
+      refill_valid[b] = node_valid[0];
+      refill_index[b] = node_index[0];
+      refill_row[b]   = node_row[0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset | swap)
+        candidate_valid[b] <= 1'b0;
+      else if (winner[b] | ~candidate_valid[b])
+        candidate_valid[b] <= refill_valid[b];
+    end
+
+    always_ff @(posedge clk) begin
+      if (winner[b] | ~candidate_valid[b]) begin
+        candidate_index[b] <= refill_index[b];
+        candidate_row[b]   <= refill_row[b];
+      end
+    end
+  end
+
+  // pick: mask the candidates with the banks of the reads in S1, lowest free bank wins
+  assign read_busy = ({8{read0_valid_s0}} & (8'd1 << read0_bank))
+                   | ({8{read1_valid_s0}} & (8'd1 << read1_bank));
+  assign free      = candidate_valid & ~read_busy;
+  assign winner    = free & ~((free | (free << 1) | (free << 2) | (free << 3)
+                             | (free << 4) | (free << 5) | (free << 6)) << 1);
+  assign pick_any  = |free;
+
+  for (genvar k = 0; k < INDEX_BITS; k++) begin : address_bit
+    logic [7:0] column;
+    for (genvar b = 0; b < 8; b++) begin : bank
+      assign column[b] = candidate_index[b][k];
+    end
+    assign drain_address[k] = |(winner & column);
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : row_bit
+    logic [7:0] column;
+    for (genvar b = 0; b < 8; b++) begin : bank
+      assign column[b] = candidate_row[b][r];
+    end
+    assign pick_row_next[r] = |(winner & column);
+  end
+
+  assign drain_enable[0] = pick_any & ~drain_epoch;
+  assign drain_enable[1] = pick_any & drain_epoch;
+
+  // pick register, bank write at the next edge
+  always_ff @(posedge clk) begin
+    pick_bank <= reset ? 8'd0 : winner;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_row   <= pick_row_next;
+    pick_index <= drain_address;
+    pick_epoch <= drain_epoch;
+  end
+
+  assign drain_write = pick_bank;
+  assign drain_row   = pick_row;
+  assign drain_data  = copy2_data[pick_epoch];
+
+endmodule
