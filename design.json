@@ -47,6 +47,7 @@
       "+test=conflict",
       "+test=drain_bound",
       "+test=short_cycle",
+      "+test=drain_sweep",
       "+test=reset_pending",
       "+test=reset_traffic",
       "+test=random"

@@ -12,7 +12,7 @@ from dmm_model import BANKS, DATA_MASK, ENTRIES, OUTPUTS, Inputs, drain_rule, ru
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-MAX_CYCLES = 4096
+MAX_CYCLES = 8192
 
 STIM_COLUMNS = ("rst_n", "rst_phase", "scan_en", "scan_in",
                 "rd0_valid", "rd0_mem", "rd0_offset", "rd1_valid", "rd1_mem", "rd1_offset",
@@ -623,6 +623,138 @@ def case_short_cycle():
     return case
 
 
+# Every entry number in every bank, and every level of the lowest-entry search
+def case_drain_sweep():
+    case = Case("drain_sweep", 112)
+    rng = case.rng
+    configure(case, {0: (0, 2048)})
+
+    # Eight full epochs each sit in one bank, on a random half of its rows.
+    # The cycles after them last 129 clocks, which ends each drain window after
+    # exactly 128 clocks, so a single missed or late pick shows as an overrun.
+    epochs = []
+    for bank in rng.sample(range(BANKS), BANKS):
+        epochs.append([8 * row + bank for row in rng.sample(range(256), ENTRIES)])
+    single = len(epochs)
+
+    # Sixteen full epochs spread 16 entries over every bank by the entry
+    # number. Bank (i mod 8) xor c puts every entry number in every bank, and
+    # over the eight values of c each bank holds entries in the lower half of
+    # every aligned group of 2, 4 and 8 entries and none in its upper half.
+    # The other patterns do the same for groups of 16 to 128, with bank bit 2
+    # taken from the group's half bit. Together they write every word again.
+    patterns = [lambda i, c=c: (i % BANKS) ^ c for c in range(BANKS)]
+    for level in range(4, 8):
+        for half in range(2):
+            low = rng.randrange(4)
+            patterns.append(lambda i, level=level, half=half, low=low:
+                            ((i % 4) ^ low) | ((((i >> (level - 1)) & 1) ^ half) << 2))
+    rng.shuffle(patterns)
+    rows = [rng.sample(range(256), 256) for _ in range(BANKS)]
+    for pattern in patterns:
+        banks = [pattern(entry) for entry in range(ENTRIES)]
+        epochs.append([8 * rows[bank].pop() + bank for bank in banks])
+
+    # Three clocks of slack after the spread epochs, so that their drain time
+    # of E+2 shows on stat_drain_busy
+    lengths = [129] * (single + 1) + [132] * (len(patterns) - 1) + [140]
+    start = case.now
+    strobes = []
+    for length in lengths:
+        start += length
+        strobes.append(start - 1)
+    windows = [(strobes[index] + 3, min(strobes[index] + 256, strobes[index + 1] + 1))
+               for index in range(len(epochs))]
+
+    def held_banks(t):
+        held = set()
+        for index, (first, last) in enumerate(windows):
+            if first <= t <= last:
+                held |= {address % BANKS for address in epochs[index]}
+        return held
+
+    # Port 0 reads each single-bank epoch back from its bank after the next
+    # swap, as long as the next epoch leaves that bank free
+    readback = {}
+    for index in range(single - 1):
+        for clock, address in enumerate(reversed(epochs[index])):
+            readback[strobes[index + 1] + 3 + clock] = address
+
+    # Port 1 reads written words of the other free banks, often in the row
+    # that port 0 reads, so that a drain write into the wrong bank or row is
+    # seen.
+    known = []
+    known_set = set()
+
+    def second_read(t, first):
+        allowed = set(range(BANKS)) - held_banks(t)
+        if first is not None:
+            allowed.discard(first % BANKS)
+        if first is not None and rng.random() < 0.5:
+            row = [a for a in (8 * (first // 8) + bank for bank in sorted(allowed)) if a in known_set]
+            if row:
+                return rng.choice(row)
+        choices = [a for a in rng.sample(known, min(len(known), 32)) if a % BANKS in allowed]
+        return choices[0] if choices else None
+
+    for index, length in enumerate(lengths):
+        if index >= 1:
+            known.extend(epochs[index - 1])
+            known_set.update(epochs[index - 1])
+        addresses = epochs[index] if index < len(epochs) else []
+        for clock in range(length):
+            t = case.now
+            first = readback.get(t)
+            assert first is None or first % BANKS not in held_banks(t)
+            second = second_read(t, first)
+            wr = ("data", 0, addresses[clock], data_word(rng)) if clock < len(addresses) else None
+            case.clock(None if first is None else (0, first), None if second is None else (0, second),
+                       wr, clock == length - 1)
+
+    # Every word of the banks, banks b and b+4 in one clock
+    case.idle(3)
+    pairs = []
+    for bank in range(BANKS // 2):
+        low = [8 * row + bank for row in rng.sample(range(256), 256)]
+        high = [8 * row + bank + 4 for row in rng.sample(range(256), 256)]
+        pairs.extend(zip(low, high))
+    rng.shuffle(pairs)
+    for first, second in pairs:
+        case.clock((0, first), (0, second))
+    case.idle(8)
+
+    def read_banks(t):
+        x = case.inputs[t]
+        return {getattr(x, f"rd{port}_offset") % BANKS for port in (0, 1) if getattr(x, f"rd{port}_valid")}
+    for index, addresses in enumerate(epochs):
+        assert not drain_rule(strobes[index], addresses, strobes[index + 1], read_banks), index
+
+    def full(m):
+        return [epoch for _, epoch in m.epochs_closed if len(epoch) == ENTRIES]
+
+    def lower_half_alone(m):
+        for level in range(1, 8):
+            half = 1 << (level - 1)
+            for node in range(ENTRIES >> level):
+                low = range(2 * half * node, 2 * half * node + half)
+                high = range(2 * half * node + half, 2 * half * (node + 1))
+                alone = set()
+                for epoch in full(m):
+                    alone |= {epoch.phys[i] % BANKS for i in low} - {epoch.phys[i] % BANKS for i in high}
+                if alone != set(range(BANKS)):
+                    return False
+        return True
+
+    case.check(lambda m: not m.overruns, "no overrun at the bound")
+    case.check(lambda m: [d[2] for d in m.drain_times] == [ENTRIES + 2] * len(epochs),
+               "every full epoch drains in E+2 clocks")
+    case.check(lambda m: {(p % BANKS, i) for e in full(m)[:single] for i, p in enumerate(e.phys)}
+               == {(b, i) for b in range(BANKS) for i in range(ENTRIES)}, "every entry number in every bank")
+    case.check(lower_half_alone, "every bank alone in the lower half of every aligned group")
+    case.check(lambda m: all(word is not None for word in m.bank), "every bank word known")
+    return case
+
+
 # Reset with pending entries in both epochs
 def case_reset_pending():
     case = Case("reset_pending", 109)
@@ -717,7 +849,7 @@ def case_random():
 
 
 CASES_LIST = [case_workload, case_coalesce, case_boundary, case_config, case_range, case_conflict,
-              case_drain_bound, case_short_cycle, case_reset_pending, case_reset_traffic, case_random]
+              case_drain_bound, case_short_cycle, case_drain_sweep, case_reset_pending, case_reset_traffic, case_random]
 
 
 def render(case, model):

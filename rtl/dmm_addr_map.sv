@@ -37,6 +37,12 @@ module dmm_addr_map (
 
   logic [15:0][10:0] base;
   logic [15:0][11:0] size;
+  logic [10:0]       read0_base;
+  logic [11:0]       read0_size;
+  logic [10:0]       read1_base;
+  logic [11:0]       read1_size;
+  logic [10:0]       write_base;
+  logic [11:0]       write_size;
 
   // map entries
   for (genvar i = 0; i < 16; i++) begin : entry
@@ -63,24 +69,32 @@ module dmm_addr_map (
     assign size[i] = entry_size;
   end
 
+  // lookup
+  assign read0_base = base[read0_mem_s0];
+  assign read0_size = size[read0_mem_s0];
+  assign read1_base = base[read1_mem_s0];
+  assign read1_size = size[read1_mem_s0];
+  assign write_base = base[write_mem_s0];
+  assign write_size = size[write_mem_s0];
+
   // drain picker bank bits, kept to a 3-bit add
-  assign read0_bank = base[read0_mem_s0][2:0] + read0_offset_s0[2:0];
-  assign read1_bank = base[read1_mem_s0][2:0] + read1_offset_s0[2:0];
+  assign read0_bank = read0_base[2:0] + read0_offset_s0[2:0];
+  assign read1_bank = read1_base[2:0] + read1_offset_s0[2:0];
 
   // S1 registers
   always_ff @(posedge clk) begin
     read0_valid_s1 <= read0_valid_s0 & ~reset;
     read1_valid_s1 <= read1_valid_s0 & ~reset;
-    write_valid_s1 <= write_valid_s0 & ~reset & ({1'b0, write_offset_s0} < size[write_mem_s0]);
-    write_range_s1 <= write_valid_s0 & ~reset & ({1'b0, write_offset_s0} >= size[write_mem_s0]);
+    write_valid_s1 <= write_valid_s0 & ~reset & ({1'b0, write_offset_s0} < write_size);
+    write_range_s1 <= write_valid_s0 & ~reset & ({1'b0, write_offset_s0} >= write_size);
   end
 
   always_ff @(posedge clk) begin
-    read0_ok_s1   <= {1'b0, read0_offset_s0} < size[read0_mem_s0];
-    read0_phys_s1 <= base[read0_mem_s0] + read0_offset_s0;
-    read1_ok_s1   <= {1'b0, read1_offset_s0} < size[read1_mem_s0];
-    read1_phys_s1 <= base[read1_mem_s0] + read1_offset_s0;
-    write_phys_s1 <= base[write_mem_s0] + write_offset_s0;
+    read0_ok_s1   <= {1'b0, read0_offset_s0} < read0_size;
+    read0_phys_s1 <= read0_base + read0_offset_s0;
+    read1_ok_s1   <= {1'b0, read1_offset_s0} < read1_size;
+    read1_phys_s1 <= read1_base + read1_offset_s0;
+    write_phys_s1 <= write_base + write_offset_s0;
   end
 
 endmodule

@@ -64,10 +64,11 @@ module dmm_commit #(
   logic       pick_any;
   logic [7:0] pick_row_next;
 
-  logic [ENTRIES-1:0]      drain_pending;
-  logic [ENTRIES-1:0][2:0] drain_bank;
-  logic [ENTRIES-1:0][7:0] drain_tag_row;
-  logic [ENTRIES-1:0]      previous;
+  logic [ENTRIES-1:0]       drain_pending;
+  logic [ENTRIES-1:0][10:0] drain_tag;
+  logic [ENTRIES-1:0][2:0]  drain_bank;
+  logic [ENTRIES-1:0][7:0]  drain_tag_row;
+  logic [ENTRIES-1:0]       previous;
 
   // epoch swap and entry counters
   always_ff @(posedge clk) begin
@@ -102,10 +103,12 @@ module dmm_commit #(
   end
 
   // draining epoch view
+  assign drain_pending = pending[drain_epoch];
+  assign drain_tag     = tag[drain_epoch];
+
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
-    assign drain_pending[i] = pending[drain_epoch][i];
-    assign drain_bank[i]    = tag[drain_epoch][i][2:0];
-    assign drain_tag_row[i] = tag[drain_epoch][i][10:3];
+    assign drain_bank[i]    = drain_tag[i][2:0];
+    assign drain_tag_row[i] = drain_tag[i][10:3];
     assign previous[i]      = pick_live & (pick_index == INDEX_BITS'(i));
   end
 
@@ -131,29 +134,39 @@ module dmm_commit #(
     // Lowest eligible entry by a tree of 2:1 selects. Each level halves the nodes,
     // keeps the lower half's row when it has an eligible entry, and adds one bit to
     // the index.
-    always_comb begin
-      logic [SPAN-1:0]                 node_valid;
-      logic [SPAN-1:0][INDEX_BITS-1:0] node_index;
-      logic [SPAN-1:0][7:0]            node_row;
+    for (genvar level = 0; level <= INDEX_BITS; level++) begin : tree
+      localparam int NODES = SPAN >> level;
 
-      node_valid = SPAN'(eligible);
-      node_index = '0;
-      node_row   = '0;
-      for (int i = 0; i < ENTRIES; i++)
-        node_row[i] = drain_tag_row[i];
+      logic [NODES-1:0]                 node_valid;
+      logic [NODES-1:0][INDEX_BITS-1:0] node_index;
+      logic [NODES-1:0][7:0]            node_row;
 
-      for (int level = 0; level < INDEX_BITS; level++) begin
-        for (int j = 0; j < (SPAN >> (level + 1)); j++) begin
-          node_index[j] = node_valid[2 * j] ? node_index[2 * j] : (node_index[2 * j + 1] | INDEX_BITS'(1 << level));
-          node_row[j]   = node_valid[2 * j] ? node_row[2 * j] : node_row[2 * j + 1];
-          node_valid[j] = node_valid[2 * j] | node_valid[2 * j + 1];
+      for (genvar j = 0; j < NODES; j++) begin : node
+        if (level == 0) begin : leaf
+          if (j < ENTRIES) begin : used
+            assign node_valid[j] = eligible[j];
+            assign node_row[j]   = drain_tag_row[j];
+          end else begin : unused
+            assign node_valid[j] = 1'b0;
+            assign node_row[j]   = 8'd0;
+          end
+          assign node_index[j] = '0;
+        end else begin : pair
+          logic low_valid;
+
+          assign low_valid     = tree[level - 1].node_valid[2 * j];
+          assign node_valid[j] = low_valid | tree[level - 1].node_valid[2 * j + 1];
+          assign node_index[j] = low_valid ? tree[level - 1].node_index[2 * j]
+                               : (tree[level - 1].node_index[2 * j + 1] | INDEX_BITS'(1 << (level - 1)));
+          assign node_row[j]   = low_valid ? tree[level - 1].node_row[2 * j]
+                               : tree[level - 1].node_row[2 * j + 1];
         end
       end
-
-      refill_valid[b] = node_valid[0];
-      refill_index[b] = node_index[0];
-      refill_row[b]   = node_row[0];
     end
+
+    assign refill_valid[b] = tree[INDEX_BITS].node_valid[0];
+    assign refill_index[b] = tree[INDEX_BITS].node_index[0];
+    assign refill_row[b]   = tree[INDEX_BITS].node_row[0];
 
     always_ff @(posedge clk) begin
       if (reset | swap)

@@ -3,7 +3,7 @@
 
 module dmm_tb;
 
-  localparam int MAX_CYCLES = 4096;
+  localparam int MAX_CYCLES = 8192;
   localparam int STIM_WORDS = 16;
   localparam int EXP_WORDS = 20;
   localparam int OUTPUT_COUNT = 10;
