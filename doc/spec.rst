@@ -101,8 +101,10 @@ A read captured one clock after the strobe checks the new draining epoch in its 
 strobe's own clock still check the old one.
 
 Each read compares against both epochs and each epoch's array encodes its own hit index, so the
-buffer read address needs no epoch mux. The epoch select is applied to the registered hit flags
-and to the buffer word in S3.
+buffer read address needs no epoch mux. The epoch select is registered with the read at the end of
+S2 and travels with it, and it picks the hit flag and the buffer copy in S3. Using the current
+select there instead would make a read presented together with the strobe miss the previous
+emulated cycle's write, because the select flips at the same edge.
 
 Drain picker
 ------------
@@ -113,15 +115,22 @@ registered candidate per bank.
 
 Candidate registers
    For every bank b, a valid bit, the entry number and the row of the lowest-numbered unpicked
-   entry of the draining epoch in bank b. Each entry keeps its bank as a one-hot field, so the
-   per-bank pending masks are plain AND gates.
+   entry of the draining epoch in bank b. The bank bits of each entry's tag are decoded beside the
+   entry, so the per-bank pending masks are plain AND gates.
 
 Candidate refill
    In every cycle the refill logic finds, for each bank, the lowest pending entry of that bank
    other than the bank's current candidate and other than the entry picked in the previous cycle
    (whose pending bit is cleared one clock after the pick). A bank's candidate register loads
    this value when the bank is picked or its candidate is empty. At a swap all candidates are
-   cleared, so the first pick comes two clocks after the swap.
+   cleared, so the first pick comes two clocks after the swap (cycle s+4 for a strobe in cycle s,
+   with its bank write at edge s+6).
+
+   The pending clear and the exclusion of the previous pick act only while that pick's epoch is
+   still draining. The last pick before a swap is cleared one edge after the swap, when the same
+   entry number may just have been allocated in the new filling epoch. Clearing it there would
+   leave that write undrained, and excluding it from the refill would delay the first pick after
+   the swap by a clock.
 
 Pick
    In cycle e-2 the eight candidates are masked with the decoded bank bits of the two reads in
