@@ -220,3 +220,6 @@ What the models leave out
 * In ``pipeline.m``, two different values written to one address, which ``epochs.m`` covers.
   With two data values the pipeline model passed 10 million states without finishing in 300 s.
 * Sizes beyond two entries, two banks and three addresses, and windows longer than five cycles.
+
+Each counterexample and decision above runs as a segment of the bench case ``boundary``, as
+listed in the verification document, section Model-checking traces.

@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dmm_model import BANKS, DATA_MASK, ENTRIES, OUTPUTS, Inputs, drain_rule, run  # noqa: E402
+from dmm_model import BANKS, DATA_MASK, ENTRIES, LATENCY, OUTPUTS, Inputs, drain_rule, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -171,9 +171,12 @@ def configure(case, maps):
 
 def prewrite(case, mem, offsets, rng):
     """Write known words to the given offsets and let them drain."""
+    words = {}
     for index, offset in enumerate(offsets):
-        case.write(mem, offset, data_word(rng), boundary=index == len(offsets) - 1)
+        words[offset] = data_word(rng)
+        case.write(mem, offset, words[offset], boundary=index == len(offsets) - 1)
     case.idle(len(offsets) + 8)
+    return words
 
 
 # Sustained workload: two reads and one write every clock
@@ -300,6 +303,218 @@ def case_coalesce():
     return case
 
 
+# Model queries for the checks of a case
+def response(m, t, port):
+    out = m.cycles[t + LATENCY]
+    if not out.value[f"resp{port}_valid"] or out.free[f"resp{port}_data"]:
+        return None
+    return out.value[f"resp{port}_data"]
+
+
+def status(m, cycle, name):
+    out = m.cycles[cycle]
+    return None if out.free[name] else out.value[name]
+
+
+def picked(m, cycle):
+    chosen = m.picks.get(cycle)
+    return None if chosen is None else (chosen.phys, chosen.data)
+
+
+def read_banks(case, t):
+    x = case.inputs[t]
+    return {(case.base[getattr(x, f"rd{port}_mem")] + getattr(x, f"rd{port}_offset")) % BANKS
+            for port in (0, 1) if getattr(x, f"rd{port}_valid")}
+
+
+# Counterexamples of the epoch model checking, replayed at the ports. Each
+# trace has its own words A and C in bank 0 and B in bank 1 (memory 0 has
+# base 0), and its cycles count from the trace's first clock.
+def epoch_traces(case):
+    names = ("e1", "e2", "p1", "p2", "p3", "p4", "p5")
+    words = {name: (1024 + 64 * k, 1025 + 64 * k, 1032 + 64 * k) for k, name in enumerate(names)}
+    fill = [1536 + 8 * i + bank for bank in (0, 1) for i in range(8)]
+    old = prewrite(case, 0, [w for name in names for w in words[name]] + fill, case.rng)
+
+    # An empty epoch, so that the reads below go to the banks
+    case.clock(boundary=True)
+    case.idle(4)
+
+    start = case.now
+    expected = []
+    for name, trace in zip(names, (trace_e1, trace_e2, trace_p1, trace_p2, trace_p3, trace_p4, trace_p5)):
+        expected += trace(case, words[name], old, fill)
+        case.idle(4)
+    case.check(lambda m: [(s, lost) for s, lost in m.overruns if s >= start] == expected,
+               "traces: overruns only at the consecutive strobes, with the lost words")
+
+
+# E1: the picker is work-conserving, lowest free bank first
+def trace_e1(case, words, old, fill):
+    rng = case.rng
+    a, b, _ = words
+    new_a, new_b = data_word(rng), data_word(rng)
+    case.write(0, a, new_a)
+    s = case.write(0, b, new_b, boundary=True)
+    case.idle(2)
+    for t in range(s + 3, s + 257):
+        rd0 = None if t in (s + 4, s + 256) else (0, rng.choice([a] + fill[:8]))
+        rd1 = None if t in (s + 3, s + 4) else (0, rng.choice([b] + fill[8:]))
+        case.clock(rd0, rd1, boundary=t == s + 256)
+    after = [case.clock((0, a), (0, b)) for _ in range(2)]
+    assert not drain_rule(s, [a, b], s + 256, lambda t: read_banks(case, t)), "E1 keeps the drain rule"
+
+    case.check(lambda m: picked(m, s + 4) == (b, new_b), "E1: B picked in s+4, written at edge s+6")
+    case.check(lambda m: picked(m, s + 5) == (a, new_a), "E1: A picked in s+5, written at edge s+7")
+    case.check(lambda m: status(m, s + 261, "stat_overrun") == 0, "E1: no overrun in s+261")
+    case.check(lambda m: all(response(m, t, 0) == new_a and response(m, t, 1) == new_b for t in after),
+               "E1: A and B read the new words from s+257")
+    return []
+
+
+# E2: strobes in consecutive clocks lose the first epoch
+def trace_e2(case, words, old, fill):
+    a, b, _ = words
+    s = case.write(0, a, 1, boundary=True)
+    case.write(0, b, 1, rd0=(0, a), boundary=True)
+    later = [case.clock((0, a), (0, b)) for _ in range(8)]
+    case.idle(10)
+    later.append(case.clock((0, a), (0, b), boundary=True))
+    case.idle(2)
+    later += [case.clock((0, a), (0, b)) for _ in range(2)]
+
+    case.check(lambda m: status(m, s + 6, "stat_overrun") == 1, "E2: overrun in cycle 6")
+    case.check(lambda m: response(m, s + 1, 0) == 1, "E2: the clock of the second strobe still sees A as a hit")
+    case.check(lambda m: all(response(m, t, 0) == old[a] for t in later), "E2: A keeps its bank word from cycle 2")
+    case.check(lambda m: all(response(m, t, 1) == 1 for t in later), "E2: B reads 1 from cycle 2")
+    return [(s + 1, [a])]
+
+
+# P1: a swap clears the candidates, nothing is picked in s+3
+def trace_p1(case, words, old, fill):
+    rng = case.rng
+    a, b, _ = words
+    x, y = data_word(rng), data_word(rng)
+    t0 = case.write(0, b, data_word(rng), rd0=(0, a))
+    case.write(0, a, x, rd0=(0, a), boundary=True)
+    case.write(0, a, y, rd0=(0, a), boundary=True)
+    for _ in range(3):
+        case.clock((0, a))
+    case.idle(8)
+    during = case.clock((0, a), (0, b))
+    case.idle(5)
+    case.clock(boundary=True)
+    after = case.clock((0, a), (0, b))
+
+    reads_of_a = {t0: old[a], t0 + 1: old[a], t0 + 2: x, t0 + 3: y, t0 + 4: y, t0 + 5: y, during: y, after: y}
+    case.check(lambda m: status(m, t0 + 7, "stat_overrun") == 1, "P1: overrun in cycle 7")
+    case.check(lambda m: picked(m, t0 + 7) == (a, y), "P1: A=y picked in cycle 7")
+    case.check(lambda m: all(picked(m, t) is None or picked(m, t)[0] != b for t in range(t0, after + 1)),
+               "P1: B is never picked")
+    case.check(lambda m: response(m, during, 1) == old[b] and response(m, after, 1) == old[b], "P1: B keeps its old word")
+    case.check(lambda m: all(response(m, t, 0) == word for t, word in reads_of_a.items()), "P1: A reads x, then y")
+    return [(t0 + 2, [b, a])]
+
+
+# P2: the refill excludes the previous clock's pick
+def trace_p2(case, words, old, fill):
+    rng = case.rng
+    a, b, c = words
+    new_a, new_c = data_word(rng), data_word(rng)
+    t0 = case.write(0, a, new_a, rd0=(0, c))
+    case.write(0, c, new_c, rd0=(0, a), boundary=True)
+    case.clock((0, a))
+    case.clock((0, c))
+    for _ in range(16):
+        case.clock(None, (0, rng.choice([b] + fill[8:])))
+    case.clock(None, (0, b), boundary=True)
+    after = [case.clock((0, a), (0, b)), case.clock((0, c), (0, b))]
+    case.idle(2)
+
+    case.check(lambda m: picked(m, t0 + 5) == (a, new_a) and picked(m, t0 + 6) == (c, new_c),
+               "P2: A and C written at edges 7 and 8")
+    case.check(lambda m: [status(m, t, "stat_drain_busy") for t in range(t0 + 4, t0 + 26)] == [1] * 4 + [0] * 18,
+               "P2: drain busy in cycles 4 to 7 only")
+    case.check(lambda m: status(m, t0 + 25, "stat_overrun") == 0, "P2: no overrun at the next strobe")
+    case.check(lambda m: [response(m, t, 0) for t in (t0 + 2, t0 + 3) + tuple(after)] == [new_a, new_c] * 2,
+               "P2: A and C read back")
+    return []
+
+
+# P3: the epoch select travels with the read
+def trace_p3(case, words, old, fill):
+    rng = case.rng
+    a, b, _ = words
+    x, y = data_word(rng), data_word(rng)
+    t0 = case.write(0, a, x, rd0=(0, a), boundary=True)
+    case.write(0, a, y, rd0=(0, a), rd1=(0, b), boundary=True)
+    case.clock((0, a))
+    case.clock((0, a))
+    case.idle(10)
+    case.clock(boundary=True)
+    case.idle(2)
+    after = case.clock((0, a), (0, b))
+
+    reads_of_a = {t0: old[a], t0 + 1: x, t0 + 2: y, t0 + 3: y, after: y}
+    case.check(lambda m: m.cycles[t0 + 6].value["resp0_data"] == x and status(m, t0 + 6, "stat_overrun") == 1,
+               "P3: resp0_data is x in cycle 6, with the overrun")
+    case.check(lambda m: all(response(m, t, 0) == word for t, word in reads_of_a.items()), "P3: A reads x, then y")
+    case.check(lambda m: response(m, after, 1) == old[b], "P3: B keeps its word")
+    return [(t0 + 1, [a])]
+
+
+# P4: the pending clear is held to its epoch
+def trace_p4(case, words, old, fill):
+    rng = case.rng
+    a, b, _ = words
+    new_a, new_b = data_word(rng), data_word(rng)
+    t0 = case.write(0, a, new_a, rd1=(0, b), boundary=True)
+    case.clock(None, (0, b))
+    case.clock(None, (0, b), boundary=True)
+    case.write(0, b, new_b)
+    for _ in range(16):
+        case.clock((0, rng.choice([a] + fill[:8])), (0, b))
+    case.clock(None, (0, b), boundary=True)
+    for _ in range(19):
+        case.clock((0, rng.choice([a] + fill[:8])))
+    case.clock(boundary=True)
+    after = [case.clock((0, a), (0, b)) for _ in range(2)]
+
+    case.check(lambda m: picked(m, t0 + 4) == (a, new_a), "P4: A picked in cycle 4")
+    case.check(lambda m: picked(m, t0 + 24) == (b, new_b), "P4: B picked after the strobe of cycle 20")
+    case.check(lambda m: [status(m, t, "stat_drain_busy") for t in range(t0 + 23, t0 + 43)] == [1] * 3 + [0] * 17,
+               "P4: drain busy falls after B's bank write")
+    case.check(lambda m: status(m, t0 + 7, "stat_overrun") == 0 and status(m, t0 + 45, "stat_overrun") == 0,
+               "P4: no overrun")
+    case.check(lambda m: all(response(m, t, 0) == new_a and response(m, t, 1) == new_b for t in after),
+               "P4: A and B read back from cycle 41")
+    return []
+
+
+# P5: the refill exclusion is held to its epoch
+def trace_p5(case, words, old, fill):
+    rng = case.rng
+    a, b, _ = words
+    first, y = data_word(rng), data_word(rng)
+    t0 = case.write(0, a, first, boundary=True)
+    case.write(0, a, y)
+    case.write(0, a, y, boundary=True)
+    case.clock(None, (0, b))
+    case.clock()
+    case.clock(None, (0, b))
+    case.idle(14)
+    case.clock(boundary=True)
+    case.idle(2)
+    after = case.clock((0, a), (0, b))
+
+    case.check(lambda m: picked(m, t0 + 4) == (a, first) and picked(m, t0 + 6) == (a, y),
+               "P5: A picked in cycles 4 and 6, y written at edge 8")
+    case.check(lambda m: [status(m, t, "stat_drain_busy") for t in range(t0 + 5, t0 + 26)] == [1] * 3 + [0] * 18,
+               "P5: drain busy low from cycle 8")
+    case.check(lambda m: response(m, after, 0) == y and response(m, after, 1) == old[b], "P5: A reads y")
+    return []
+
+
 # Strobe with a write, with a configuration packet, and in consecutive clocks
 def case_boundary():
     case = Case("boundary", 103)
@@ -351,7 +566,10 @@ def case_boundary():
     case.idle(8)
     case.clock(boundary=True)
     case.idle(8)
-    case.check(lambda m: [s for s, _ in m.overruns] == [first + 1, triple + 1], "overruns at the second strobes only")
+    traces = case.now
+    epoch_traces(case)
+    case.check(lambda m: [s for s, _ in m.overruns if s < traces] == [first + 1, triple + 1],
+               "overruns at the second strobes only")
     return case
 
 
