@@ -1,0 +1,31 @@
+# Carnallite-DMM build and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test cases model bench function signoff views clean-signoff
+
+all: views
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/cases.py
+
+# Protocol and pipeline models (outside CI)
+model:
+	bash model/murphi/run.sh
+
+# Fast function checks
+bench:
+	signoff run signoff/dmm.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/dmm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Continuous integration
+test:
+	bash .ci/run
+
+include flow/flow.mk
+include scripts/checks.mk
