@@ -1,0 +1,61 @@
+# Carnallite-DMM settings for OpenROAD-flow-scripts, by stage
+
+export PLATFORM = asap7
+export DESIGN_NAME = dmm
+export DESIGN_NICKNAME = dmm
+export FLOW_SCRIPTS = flow
+
+# Design
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SDC_FILE = constraints/dmm_func.sdc
+export DMM_FUNC_SDC = constraints/dmm_func.sdc
+export DMM_SCAN_EN_FREE = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Repair sees the slow and the fast corner. The macros have a typical view only, used at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# Synthesis
+# Yosys maps at the slow corner to LVT (flops, clock buffers and ties take the first Vt named),
+# and ABC maps adders with the rest of the logic rather than to the kit's full-adder cells.
+# flow.mk keeps SLVT out of synthesis, so that SLVT appears only where the resizer's Vt swap
+# needs it, within the specification's 25% of cells. It also bars DFFHQx4, which has no scan
+# twin, on the command line, where the platform can't overwrite DONT_USE_CELLS.
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Floorplan
+export FLOORPLAN_DEF = $(RESULTS_DIR)/2_0_floorplan.def
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MAX_ROUTING_LAYER = M7

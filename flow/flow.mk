@@ -1,0 +1,85 @@
+# Carnallite-DMM physical design, stage by stage through OpenROAD-flow-scripts
+
+FLOW_CORES ?= 8
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dmm/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dmm/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dmm/base
+FLOW_SETTINGS := $(FLOW_WORK)/settings
+FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the list goes on the
+# command line. Synthesis also leaves SLVT to the resizer.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
+
+.PHONY: synth floorplan place cts route finish flow-ci
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_LOGS)/3_6_report_place.log $(FLOW_REPORTS)/3_place.png
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+
+# Settings of each stage
+# A stage's file is rewritten only when its section of config.mk changes, so an edit to one
+# stage's settings reruns that stage and the ones after it.
+$(FLOW_SETTINGS)/common.txt: flow/config.mk
+	@mkdir -p $(@D)
+	@sed -n '1,/^# Synthesis$$/p' $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_SETTINGS)/%.txt: flow/config.mk
+	@mkdir -p $(@D)
+	@sed -n '/^# $(subst _, ,$*)$$/,/^$$/p' $< > $@.new
+	@test -s $@.new || { echo "config.mk has no section for $*"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/dmm_func.sdc \
+		$(FLOW_SETTINGS)/common.txt $(FLOW_SETTINGS)/Synthesis.txt
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+# Floorplan: outline, macros and pins from floorplan.py, then scan swap, taps and grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/scan_swap.tcl \
+		flow/pdn.tcl flow/parasitics.tcl $(FLOW_SETTINGS)/Floorplan.txt
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	openroad -python -exit flow/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_0_floorplan.def \
+		$(FLOW_REPORTS)/2_0_floorplan.rpt > $(FLOW_LOGS)/2_0_floorplan.log 2>&1 \
+		|| { tail -5 $(FLOW_LOGS)/2_0_floorplan.log; exit 1; }
+	$(ORFS) do-floorplan
+
+# Global and detailed placement, with the scan chains stitched in between
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_pre.tcl \
+		$(FLOW_SETTINGS)/Placement.txt
+	$(ORFS) do-place
+
+$(FLOW_LOGS)/3_6_report_place.log: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place > /dev/null
+	grep "^REPORT" $@
+
+$(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.odb flow/save_image.tcl
+	DMM_IMAGE_STAGE=$* $(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_$* > /dev/null
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
+		$(FLOW_SETTINGS)/Clock_tree.txt
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/Routing.txt
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Continuous integration: through global placement, then the placed database is checked in each mode
+flow-ci: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in flow func shift; do \
+		DMM_CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_$$mode > /dev/null || true; \
+	done
+	python3 flow/check_place.py $(FLOW_LOGS) $(FLOW_REPORTS)
