@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run of the flow that decided something has a record in this folder. Slack is at the slow
+corner (setup) and the fast corner (hold) in mode ``func``, from the flow's own reports unless the
+record says that a sign-off run gave it. Overflow is the global router's total. DRC is the
+detailed router's final count. Area is the standard-cell area without macros, taps or fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 10 10 10 10 10 12
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01-trial-placement.rst>`_
+     - d1b6806
+     - placement
+     - -17.9
+     - -34.4
+     - -7.9 (ideal clock)
+     - 246
+     - not routed
+     - 6,702
