@@ -59,3 +59,4 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl

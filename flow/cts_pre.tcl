@@ -3,16 +3,16 @@
 # The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the flops.
 # Their clock pins are taken off here and hung on the register tree in cts_post.tcl.
 
-set ::macro_clock_pins {}
+set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend ::macro_clock_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
+      incr count
     }
   }
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off"
+puts "Clock tree: $count macro clock pins taken off"

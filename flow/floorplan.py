@@ -1,4 +1,4 @@
-# Carnallite-DMM floorplan: outline, macro row, pins and blockages, written as a floorplan DEF
+# Carnallite-DMM floorplan, written as a DEF for the flow's floorplan step
 #
 # Run as: openroad -python -exit flow/floorplan.py 1_synth.odb floorplan.def floorplan.rpt
 
@@ -167,13 +167,15 @@ def main():
     east_buffers = buffers[3:]
 
     # Facing pairs put the mirrored macro (pins on its east edge) west of the upright one.
-    # Back-to-back neighbours abut, since neither edge has pins.
+    # Back-to-back neighbours abut, since neither edge has pins. The banks stand at both ends,
+    # and what the row leaves over separates the two bank pairs of each side, so that no more
+    # than two banks, at twice the strip's power density, are side by side.
     step_pins = sorted((t for t in block.getBTerms() if t.getName().startswith("step_")),
                        key=lambda t: bus_key(t.getName()))
     centre_gap = max(CENTRE_GAP_MIN, snap_up(len(step_pins) * STEP_PIN_PITCH + 8.0, GRID_X))
     pair_width = 2 * bank_width + PIN_CHANNEL
     side_width = 2 * pair_width + (2 * buffer_width + PIN_CHANNEL) + buffer_width
-    # Each macro starts on the site grid, which costs up to a site a macro
+    # Each macro starts on the site grid, which costs up to a site a macro.
     pair_gap = math.floor((core_width - centre_gap - 2 * side_width - 14 * SITE_WIDTH) / 2 / SITE_WIDTH) * SITE_WIDTH
     if pair_gap < 2 * PIN_CHANNEL:
         raise SystemExit(f"core {core_width:.1f} um too narrow for the macro row")
@@ -206,7 +208,7 @@ def main():
     # Pin channels
     # Soft blockages keep global placement out of the channels between facing macros and leave
     # them to the repair buffers and hold buffers at the macro pins.
-    for (west, west_x, west_width, west_height, _), (east, east_x, _, east_height, gap) in zip(placed, placed[1:]):
+    for (_, west_x, west_width, west_height, _), (_, east_x, _, east_height, gap) in zip(placed, placed[1:]):
         if abs(gap - PIN_CHANNEL) > 1e-6:
             continue
         bottom = core_top - min(west_height, east_height)

@@ -16,12 +16,12 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
-.PHONY: synth floorplan place cts route finish flow-ci
+.PHONY: synth floorplan place cts route finish flow-ci congestion
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_LOGS)/3_6_report_place.log $(FLOW_REPORTS)/3_place.png
-cts: $(FLOW_RESULTS)/4_cts.odb
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_LOGS)/4_2_report_clock.log
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -70,11 +70,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 		$(FLOW_SETTINGS)/Clock_tree.txt
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/Routing.txt
+$(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.tcl
+	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=4_2_report_clock > /dev/null
+	grep "^REPORT" $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl $(FLOW_SETTINGS)/Routing.txt
 	$(ORFS) do-route
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+
+# Global route of the tree's database for its congestion map
+congestion: $(FLOW_RESULTS)/4_cts.odb flow/congestion.tcl flow/global_route_pre.tcl
+	DMM_REPORT_STAGE=4_cts $(ORFS) run RUN_SCRIPT=flow/congestion.tcl RUN_LOG_NAME_STEM=4_8_congestion > /dev/null
+	grep -A12 "Final congestion report" $(FLOW_LOGS)/4_8_congestion.log
 
 # Continuous integration: through global placement, then the placed database is checked in each mode
 flow-ci: $(FLOW_RESULTS)/2_floorplan.odb
