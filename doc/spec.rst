@@ -180,10 +180,17 @@ Size
 
 The customer's estimate for the block is about 48,000 placed standard cells. The design review
 estimated the synthesized size at ENTRIES = 128 at about 28,000 cells with 4,400 flops, well below
-it.
-After the first synthesis, ENTRIES is set within 96 to 128 to come nearest 48,000. If the count
-stays below 48,000 at 128 entries, the planned size is corrected rather than padded, because every
-cell must serve the function. The measured count is given in the run records.
+it, and the plan was to set ENTRIES within 96 to 128 after the first synthesis to come nearest
+48,000, correcting the planned size rather than padding it.
+
+The first synthesis at ENTRIES = 128 gave 47,712 cells with 4,508 flops and 279 clock gates (run
+r01), within 1% of the customer's estimate, so ENTRIES stays at 128, the top of the accepted range.
+The review's figure was low because the 768 tag comparators and the eight refill trees of the
+drain picker cost more than it assumed. After placement and repair the block holds about 50,800
+cells.
+
+Note that the planned size in the sign-off limits is 96,000 cells, twice the customer's estimate.
+It only bounds the synthesized size from above (at 1.5 times), so it does not change the design.
 
 Floorplan
 ---------
@@ -191,13 +198,14 @@ Floorplan
 The block is a strip of aspect ratio 5:1 between the processor cluster (north) and the operand
 network (south). The data flow runs along the strip, so positions along x matter most.
 
-The outline is derived from the customer's size estimate. The standard cells take about
+The outline was first derived from the customer's size estimate. The standard cells take about
 6,000 um2 (48,000 cells, 4,300 of them flops). The macros take 7,303.3 um2: eight banks of
 16.72 x 42.00 um (702.24 um2 each, 5,617.9 um2 in all) and six buffers of 8.36 x 33.60 um
 (280.90 um2 each, 1,685.4 um2 in all). At the starting utilization of 50%, with cells and macros
 counted over the core, the core is about 26,600 um2, which is about 365 x 73 um at 5:1. The outline
 is fixed at RTL freeze from the measured area of the scan netlist, because scan flops add about
-300 um2. The measured figure is given in the run records.
+300 um2. The scan netlist of run r01 has 6,373.5 um2 of cells, which with the macros at 50% gives
+a core of 373.68 x 73.44 um (27,443 um2) and a die of 378.00 x 77.76 um (29,393 um2).
 
 The 14 macros stand in one row flush with the north core edge. All macro pins are on M4 on the
 left edge, so the macros are placed in facing pairs, one in MY and one in R0, that share a pin
