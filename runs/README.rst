@@ -28,3 +28,12 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 246
      - not routed
      - 6,702
+   * - `r02 <r02-clock-tree-and-route.rst>`_
+     - 5edf2c1
+     - detailed routing, first pass
+     - -58.9 after global route repair (-203.7 in the report after hold repair)
+     - -106,037
+     - 9.8 after the clock tree
+     - 0
+     - 38,669 after the first pass
+     - not measured
