@@ -10,13 +10,17 @@ OpenROAD-flow-scripts.
 
 ![Placed block](runs/dmm_place.png)
 
-The block is not signed off. The status and every open item are below and in `signoff/pending`.
+The block is not signed off. The RTL, its bench and the flow through the clock tree and global
+route are in place; detailed routing, the GDS and the first whole sign-off run are still to come.
+The status is below, and every open item is in `signoff/pending` and the run records.
+
+The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | -17.9 ps after placement (ideal clock) | r01 |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | -17.9 ps after placement (ideal clock), 0.0 ps after the clock tree, -58.9 ps after global route; not yet routed | r01, r02 |
 | Placed setup before routing | WNS no worse than -59 ps | -17.9 ps | r01 |
 | Read latency | 6 clocks or fewer | 5 clocks | bench, all runs |
 | Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload` |
@@ -25,8 +29,10 @@ The block is not signed off. The status and every open item are below and in `si
 | Starting utilization | 50% | 49.8% (scan netlist over the core) | r01 |
 | Core outline | 5:1 strip | 373.68 x 73.44 um (27,443 um2), die 378.00 x 77.76 um | r01 |
 | SLVT share | at most 25% of cells | 0% after placement | r01 |
-| Clock skew | at most 80 ps | not measured yet (no clock tree) | |
-| Static IR drop | 3% per rail | not measured yet | |
+| Clock skew | at most 80 ps | 74.8 ps over the flops, 118.5 ps with the macro clock pins (SS, clock-tree database); open | r02 |
+| Static IR drop | 3% per rail | not measured yet (no routed database) | |
+| Hold at FF | no violation | +9.8 ps after the clock tree | r02 |
+| Global route overflow | none | 0 | r02 |
 | Mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines and branches | CI |
 
 ## Building and testing
