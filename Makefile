@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test cases model bench function signoff views clean-signoff
+.PHONY: all test cases model bench function
 
 all: views
 
@@ -28,4 +28,6 @@ test:
 	bash .ci/run
 
 include flow/flow.mk
+include flow/views.mk
+include flow/signoff.mk
 include scripts/checks.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the logs of check_place.tcl and of the flow up to global placement, and fails on their faults."""
+"""Fails the placement check on the faults that the logs of check_place.tcl show."""
 
 import re
 import sys
