@@ -62,7 +62,8 @@ Detailed routing
 ----------------
 
 The first detailed-routing pass ended with 38,669 violations after 53 minutes on 8 threads. The
-run was still converging at the time of this record.
+run was stopped in its second pass, which advanced about 10% in 10 minutes, so the routed
+database, the GDS and the whole sign-off run are still to come.
 
 Not checked
 -----------
