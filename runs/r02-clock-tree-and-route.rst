@@ -61,9 +61,19 @@ global-route parasitics and are not sign-off figures.
 Detailed routing
 ----------------
 
-The first detailed-routing pass ended with 38,669 violations after 53 minutes on 8 threads. The
+The first detailed-routing pass ended with 38,669 violations after 53 minutes on 8 threads, most
+of them M2 end-of-line keep-out (about 10,800) and M2 shorts (about 4,100). The
 run was stopped in its second pass, which advanced about 10% in 10 minutes, so the routed
 database, the GDS and the whole sign-off run are still to come.
+
+Next
+----
+
+The M2 markers point at pin access in the dense logic under the centre, which is the first thing
+to read in the next routing attempt. The refill paths start at ``u_commit.fill_epoch``, which
+reaches the 256 draining-view muxes through four buffer levels (about 330 ps before the first
+gate). Per-bank copies of the epoch select would recover most of that, and would be an RTL change
+with this report as its reason.
 
 Not checked
 -----------
