@@ -65,7 +65,8 @@ module scan_tb;
     int failures;
 
     // Bit s enters at edge s. A chain of length L shows it after edge s + L - 1, inverted once
-    // for every flop, because SDFH shifts SI to QN.
+    // for every flop (SDFH shifts SI to QN) and once for every inverter between them. The chain
+    // table holds the length and the inversion traced in the netlist.
     @(negedge clk);
     for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern[chain][0];
     for (int shift = 0; shift < SHIFTS; shift++) begin
@@ -78,7 +79,7 @@ module scan_tb;
         length = chain_length(chain);
         first = shift - length + 1;
         if (first >= 0) begin
-          expected = pattern[chain][first] ^ length[0];
+          expected = pattern[chain][first] ^ chain_inverting(chain);
           checked[chain]++;
           if ($isunknown(scan_out[chain])) unknown[chain]++;
           else if (scan_out[chain] !== expected) mismatched[chain]++;
@@ -92,7 +93,7 @@ module scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       string parity;
       string note;
-      parity = chain_length(chain) % 2 ? "inverting" : "non-inverting";
+      parity = chain_inverting(chain) ? "inverting" : "non-inverting";
       note = inverted[chain] == checked[chain] ? " (every bit inverted: parity differs)" : "";
       $display("chain %0d length %0d %s: %0d bits checked, %0d mismatched, %0d unknown%s",
                chain, chain_length(chain), parity, checked[chain], mismatched[chain], unknown[chain], note);
