@@ -12,7 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The flow sets DMM_SCAN_EN_FREE so that shift paths are timed at the core clock and get hold
 # repair, and so that clock gates with SE free pass the clock in OpenSTA. Sign-off reads this
 # file without it.
-if {![info exists ::env(DMM_SCAN_EN_FREE)] || !$::env(DMM_SCAN_EN_FREE)} {
+set dmm_scan_en_free [expr {[info exists ::env(DMM_SCAN_EN_FREE)] && $::env(DMM_SCAN_EN_FREE)}]
+if {!$dmm_scan_en_free} {
     # Operation holds scan_en low (Carnallite-DMM interface, Scan)
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -54,6 +55,14 @@ set_input_delay {*}$outside -max 588 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 588 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# In the flow only, scan_en reaches the 4,800 scan and clock-gate enable pins within a whole core
+# period. It changes only between shift and capture, never within a core-clock cycle of
+# operation, so the flow's timing of it at core_clk is there for hold repair alone and its setup
+# budget is not a requirement. This is a delay, not a timing exception.
+if {$dmm_scan_en_free} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 
 # Reset
 # rst_n is asynchronous at the pin and only reaches the first stage of dmm_reset_sync. We bound its

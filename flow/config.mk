@@ -46,7 +46,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
+# Each cell is padded by one site on both sides, in global and in detailed placement, for pin
+# access on M1 and M2: without it the first detailed-routing pass of r02 ended with 10,800 M2
+# end-of-line and 4,100 M2 short markers in the dense logic.
 export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
@@ -60,3 +65,7 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+# Detailed routing stops after ten passes and one antenna repair, so that a run ends with a
+# database and its markers within the session, converged or not.
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

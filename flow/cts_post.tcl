@@ -122,7 +122,9 @@ foreach channel $channels {
   incr index
 }
 
-# Choose each buffer's feed, then correct the assumed buffer and wire delay by the measured one
+# Choose each buffer's feed, then correct the assumed buffer and wire delay by the measured one.
+# A channel keeps the feed that came closest over the rounds.
+set best {}
 for {set round 0} {$round < 3} {incr round} {
   set corrected {}
   foreach entry $buffers {
@@ -131,16 +133,16 @@ for {set round 0} {$round < 3} {incr round} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    set best ""
+    set choice ""
     foreach tap $taps {
       lassign $tap net tap_x tap_y arrival
       set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
       set cost [expr {abs($arrival + $offset - $target) * 1e12 + 0.2 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $net $cost]
+      if {$choice eq "" || $cost < [lindex $choice 1]} {
+        set choice [list $net $cost]
       }
     }
-    $input connect [lindex $best 0]
+    $input connect [lindex $choice 0]
     lappend corrected [list $buffer $x $y $members $offset]
   }
   estimate_parasitics -placement
@@ -149,15 +151,25 @@ for {set round 0} {$round < 3} {incr round} {
   foreach entry $corrected {
     lassign $entry buffer x y members offset
     set pin [lindex $members 0]
-    set arrival [fast_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-    set error [expr {$arrival - $target}]
+    set error [expr {[fast_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] - $target}]
     set worst [expr {max($worst, abs($error))}]
+    if {![dict exists $best $buffer] || abs($error) < [lindex [dict get $best $buffer] 1]} {
+      dict set best $buffer [list [[$buffer findITerm A] getNet] [expr {abs($error)}]]
+    }
     lappend buffers [list $buffer $x $y $members [expr {$offset + $error}]]
   }
   if {$worst < 8e-12} {
     break
   }
 }
+dict for {buffer choice} $best {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne [lindex $choice 0]} {
+    $input disconnect
+    $input connect [lindex $choice 0]
+  }
+}
+estimate_parasitics -placement
 foreach entry $buffers {
   lassign $entry buffer x y members offset
   foreach iterm $members {
