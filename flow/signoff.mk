@@ -1,6 +1,7 @@
 # Carnallite-DMM sign-off: flow, views, the sign-off command and the own checks
 
 SIGNOFF_OUT := build/signoff/dmm
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-flow signoff-views signoff-dmm
 SIGNOFF_MAKEFLAGS := --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -37,7 +38,8 @@ signoff-views:
 
 # The sign-off command over every check
 # SIGNOFF OPEN exits with 0 while pending items fail, so the step passes on SIGNOFF PASS alone.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-dmm:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/dmm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/dmm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
