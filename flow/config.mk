@@ -65,8 +65,9 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
-# Detailed routing stops after its first pass, with no antenna repair after it. The first pass
-# takes 39 minutes on 8 threads and each later pass about an hour (r03), so this bound lets the
-# run reach a GDS and a whole sign-off run within a working session, with its markers left open.
+# Detailed routing stops after its second pass (iterations 0 and 1), with no antenna repair
+# after it. The first pass takes 39 minutes on 8 threads and the second about an hour (r03), so
+# this bound lets the run reach a GDS and a whole sign-off run within a working session, with
+# its markers left open.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
