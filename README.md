@@ -8,32 +8,24 @@ banks while reads of the next cycle see the old contents. It is one flat ASAP7 b
 850 MHz, with 14 SRAM macros (8 banks, 6 two-port write buffers), taken from SystemVerilog through
 OpenROAD-flow-scripts.
 
-![Placed block](runs/dmm_place.png)
+![Routed block](runs/dmm_final.png)
 
-The block is not signed off. The RTL, its bench and the flow through the clock tree and global
-route are in place; detailed routing, the GDS and the first whole sign-off run are still to come.
-The status is below, and every open item is in `signoff/pending` and the run records.
+The block is not signed off. The RTL is frozen at commit c8ed5d9 (see the specification, RTL
+freeze). The first full pass has reached a routed database and a GDS (run r03), with detailed
+routing bounded to two passes, so the layout still has routing markers. Every check of the first
+whole sign-off run that failed stands in `signoff/pending` with its figure and cause, and the run
+records give the diagnosis.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures name the run and the commit of the flow that made them. Sign-off figures come from the
+whole sign-off run on the GDS of r03.
+
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | -17.9 ps after placement (ideal clock), 0.0 ps after the clock tree, -58.9 ps after global route; not yet routed | r01, r02 |
-| Placed setup before routing | WNS no worse than -59 ps | -17.9 ps | r01 |
-| Read latency | 6 clocks or fewer | 5 clocks | bench, all runs |
-| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload` |
-| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound` |
-| Standard cells | about 48,000 (estimate) | 50,767 placed | r01 |
-| Starting utilization | 50% | 49.8% (scan netlist over the core) | r01 |
-| Core outline | 5:1 strip | 373.68 x 73.44 um (27,443 um2), die 378.00 x 77.76 um | r01 |
-| SLVT share | at most 25% of cells | 0% after placement | r01 |
-| Clock skew | at most 80 ps | 74.8 ps over the flops, 118.5 ps with the macro clock pins (SS, clock-tree database); open | r02 |
-| Static IR drop | 3% per rail | not measured yet (no routed database) | |
-| Hold at FF | no violation | +9.8 ps after the clock tree | r02 |
-| Global route overflow | none | 0 | r02 |
-| Mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines and branches | CI |
+@@TABLE@@
 
 ## Building and testing
 
@@ -58,6 +50,9 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route finish` | The flow, stage by stage, under `build/flow` |
 | `make own-checks` | The project's own checks on the final database |
+| `make own-checks-selftest` | Each own check run on a planted bad input, which it must fail |
+| `make views` | Hand-off views of the final database under `build/views/dmm` |
+| `make signoff` | The flow to GDS, the views, the whole sign-off run and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
 
