@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run of the flow that decided something has a record in this folder. Slack is at the slow
+Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
+the main figures of the last whole sign-off run (r03), written by ``make signoff
+SIGNOFF_FLAGS=--record``, and ``dmm_final.png`` is the routed layout of r03. Slack is at the slow
 corner (setup) and the fast corner (hold) in mode ``func``, from the flow's own reports unless the
 record says that a sign-off run gave it. Overflow is the global router's total. DRC is the
 detailed router's final count. Area is the standard-cell area without macros, taps or fill.
@@ -37,3 +39,12 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0
      - 38,669 after the first pass
      - not measured
+   * - `r03 <r03-first-route.rst>`_
+     - 6e4aded
+     - GDS and whole sign-off run
+     - -248.2 (sign-off)
+     - -28,090 (sign-off)
+     - 3.0 (sign-off)
+     - 0
+     - 6,343 after two passes
+     - 6,784 after placement

@@ -10,11 +10,12 @@ OpenROAD-flow-scripts.
 
 ![Routed block](runs/dmm_final.png)
 
-The block is not signed off. The RTL is frozen at commit c8ed5d9 (see the specification, RTL
-freeze). The first full pass has reached a routed database and a GDS (run r03), with detailed
-routing bounded to two passes, so the layout still has routing markers. Every check of the first
-whole sign-off run that failed stands in `signoff/pending` with its figure and cause, and the run
-records give the diagnosis.
+The block is not signed off. The first full pass has reached a routed database and a GDS (run
+r03), with detailed routing bounded to two passes, so the layout still has routing markers. The
+first whole sign-off run and `make signoff` ran on that GDS. Every check that failed stands in
+`signoff/pending` with its figure and cause, and `runs/r03-first-route.rst` gives the diagnosis.
+RTL freeze is not declared yet, because the routed setup miss on the drain picker's refill calls
+for an RTL change. The RTL last changed at commit c8ed5d9.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
@@ -25,7 +26,26 @@ whole sign-off run on the GDS of r03.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-@@TABLE@@
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | -248.2 ps, 469 of 10,367 endpoints, -28.09 ns in all (sign-off); open | r03 (6e4aded) |
+| Placed setup before routing | WNS no worse than -59 ps | -36.2 ps | r03 (6e4aded) |
+| Hold, every mode and corner | no violation | +3.0 ps worst (sign-off) | r03 (6e4aded) |
+| Read latency | 6 clocks or fewer | 5 clocks | bench, r03 (6e4aded) |
+| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r03 (6e4aded) |
+| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound` |
+| Standard cells | about 48,000 (estimate) | 47,698 synthesized, 56,028 in the final netlist (taps and fillers aside) | r03 (6e4aded) |
+| Starting utilization | 50% | 49.8% (scan netlist over the core), 53.6% final | r03 (6e4aded) |
+| Core outline | 5:1 strip | 373.68 x 73.44 um (27,443 um2), die 378.00 x 77.76 um (29,393 um2) | r01 (d1b6806), r03 |
+| SLVT share | at most 25% of cells | 2.4% | r03 (6e4aded) |
+| Clock skew over every register | at most 80 ps | 133.0 ps at SS, 93.3 ps at FF (101.1 ps over the flops alone at SS); open | r03 (6e4aded) |
+| Clock slew at register pins | at most 60 ps | 67.4 ps at TT at 9 pins; open | r03 (6e4aded) |
+| Static IR drop | 3% per rail | 7.46% VDD, 6.03% VSS at a buffer macro; open | r03 (6e4aded) |
+| Power at the workload | | 97.4 mW (sign-off estimate) | r03 (6e4aded) |
+| Global route overflow | none | 0 | r03 (6e4aded) |
+| Detailed route | no marker | 6,343 markers after two passes; open | r03 (6e4aded) |
+| DRC, LVS | clean | 11 rules broken in 61 of 304 windows, 404 shorts; open | r03 (6e4aded) |
+| Scan shift | every chain | 8 chains of 563 to 564 flops shift and match the chain list | r03 (6e4aded) |
+| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r03 (6e4aded) |
+| Mutants, coverage | 85% / 70%, 90% lines and branches | 30/30 and 20/20 caught, 100% of 137 lines and 32 branches | r03 (6e4aded) |
 
 ## Building and testing
 
