@@ -259,8 +259,13 @@ and exceptions. The figures are in ``signoff.csv``. Every miss stands in ``signo
 Not checked
 -----------
 
-The IR drop at the buffer macro is not yet diagnosed. The deck ran on 61 of the die's 304
-windows, so the DRC count is a sample. The timing of the ECO revision was not run.
+The IR drop is not confined to the buffer macros. Over the whole strip VDD drops 20.3 mV (2.9%)
+on average and more than 3% somewhere in every 25 um column, so the mesh and its feeds fall short
+everywhere at the 97.4 mW that the power check gives, and the buffer macros, which have no M9
+straps of their own, most. A change of the grid was not tried in this run.
+
+The deck ran on 61 of the die's 304 windows, so the DRC count is a sample. The timing of the ECO
+revision was not run.
 
 Next
 ----
