@@ -31,7 +31,7 @@ whole sign-off run on the GDS of r03.
 | Hold, every mode and corner | no violation | +3.0 ps worst (sign-off) | r03 (6e4aded) |
 | Read latency | 6 clocks or fewer | 5 clocks | bench, r03 (6e4aded) |
 | Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r03 (6e4aded) |
-| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound` |
+| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r03 (6e4aded) |
 | Standard cells | about 48,000 (estimate) | 47,698 synthesized, 56,028 in the final netlist (taps and fillers aside) | r03 (6e4aded) |
 | Starting utilization | 50% | 49.8% (scan netlist over the core), 53.6% final | r03 (6e4aded) |
 | Core outline | 5:1 strip | 373.68 x 73.44 um (27,443 um2), die 378.00 x 77.76 um (29,393 um2) | r01 (d1b6806), r03 |
