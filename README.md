@@ -13,7 +13,7 @@ OpenROAD-flow-scripts.
 The block is not signed off. The first full pass has reached a routed database and a GDS (run
 r03), with detailed routing bounded to two passes, so the layout still has routing markers. The
 first whole sign-off run and `make signoff` ran on that GDS. Every check that failed stands in
-`signoff/pending` with its figure and cause, and `runs/r03-first-route.rst` gives the diagnosis.
+`signoff/pending` with its figure and cause, and the record of run r03 gives the diagnosis.
 RTL freeze is not declared yet, because the routed setup miss on the drain picker's refill calls
 for an RTL change. The RTL last changed at commit c8ed5d9.
 
