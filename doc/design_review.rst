@@ -39,7 +39,9 @@ covers it.
      - After power-up, valid and pending bits behind closed clock gates never see the reset, so
        the drain writes random words into the banks.
      - High
-     - The internal reset and the swap clear are ORed into every gate's enable.
+     - The internal reset and the swap clear are ORed into every gate's enable. Since the
+       refill and coalescing change of the RTL freeze, a tag entry's valid and pending bits sit
+       outside its gate, with the reset and the swap clear in their next-state logic.
      - The four-state reset check (``make xstate-rtl``, in CI). Bench run ``reset_pending``.
    * - R4
      - A buffered M5 clock trunk from the west edge gives taps at 20 um and 345 um about 165 ps

@@ -126,6 +126,11 @@ Candidate refill
    cleared, so the first pick comes two clocks after the swap (cycle s+4 for a strobe in cycle s,
    with its bank write at edge s+6).
 
+   Each group of eight entries selects its draining view (pending bit, bank and row) with a
+   register of its own, a copy of the draining epoch number that toggles at every swap, so that
+   the select is local to the entries rather than one net across the strip. Whether the previous
+   pick is still live is registered with the pick, from the pick and the swap of its own clock.
+
    The pending clear and the exclusion of the previous pick act only while that pick's epoch is
    still draining. The last pick before a swap is cleared one edge after the swap, when the same
    entry number may just have been allocated in the new filling epoch. Clearing it there would
@@ -162,11 +167,17 @@ breaks it shows as ``stat_overrun`` at the next swap.
 Clock gating and reset
 ----------------------
 
-Each tag entry, each address map entry and each wide pipeline register is clocked through its own
-``dmm_clock_gate``. A synchronous reset cannot act through a closed gate, so the internal reset,
-and for tag entries the swap clear, are ORed into every gate's enable. Without this, the valid and
-pending bits of an entry that is not written after power-up stay unknown, and the drain writes
+Each tag entry's address, each address map entry and each wide pipeline register is clocked
+through its own ``dmm_clock_gate``. A synchronous reset cannot act through a closed gate, so the
+internal reset, and for tag entries the swap clear, are ORed into every gate's enable. Without
+this, an entry that is not written after power-up would stay unknown, and the drain would write
 random words into the banks (design review, R3).
+
+A tag entry's gate opens for every write into the filling epoch while that entry is the next
+free one, whether the write hits another entry or not, so its enable waits for no compare. The
+valid and pending bits sit outside the gate on the free-running clock, set by an allocation and
+cleared by the reset and the swap clear, so a write that hits leaves the next free entry invalid;
+its address is loaded again by the write that allocates it.
 
 The reset itself, its minimum length and the first clock that accepts a request are specified in
 the interface document, section Reset. Every register resets synchronously from the internal
@@ -296,7 +307,8 @@ um.
        address setup
      - 550
      - 980
-   * - S2 coalescing loop: compare, any-match, entry enable, ICG enable setup
+   * - S2 coalescing loop: compare, any-match, entry's valid and pending bits (flop setup; the
+       entry's clock gate enable waits for no compare)
      - 600
      - 1080
    * - S2 drain pick: map mux, 3-bit add, mask of eight registered candidates, choice, copy-2

@@ -37,7 +37,9 @@ module dmm_commit #(
   output logic                          drain_busy
 );
 
-  localparam int SPAN = 1 << INDEX_BITS;
+  localparam int SPAN   = 1 << INDEX_BITS;
+  localparam int GROUP  = 8;
+  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
 
   logic                   drain_epoch;
   logic [COUNT_BITS-1:0]  fill_count;
@@ -69,6 +71,7 @@ module dmm_commit #(
   logic [ENTRIES-1:0][2:0]  drain_bank;
   logic [ENTRIES-1:0][7:0]  drain_tag_row;
   logic [ENTRIES-1:0]       previous;
+  logic [GROUPS-1:0]        view_epoch;
 
   // epoch swap and entry counters
   always_ff @(posedge clk) begin
@@ -103,10 +106,22 @@ module dmm_commit #(
   end
 
   // draining epoch view
-  assign drain_pending = pending[drain_epoch];
-  assign drain_tag     = tag[drain_epoch];
+  // Every group of eight entries selects its draining view with a register of its own, a copy
+  // of drain_epoch (= ~fill_epoch) that toggles at the same edges, so the select is local to
+  // the entries instead of one net across the whole strip. Each copy feeds back only its own
+  // output, so synthesis keeps the copies apart.
+  for (genvar g = 0; g < GROUPS; g++) begin : view
+    always_ff @(posedge clk) begin
+      if (reset)
+        view_epoch[g] <= 1'b1;
+      else if (swap)
+        view_epoch[g] <= ~view_epoch[g];
+    end
+  end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
+    assign drain_pending[i] = pending[view_epoch[i / GROUP]][i];
+    assign drain_tag[i]     = tag[view_epoch[i / GROUP]][i];
     assign drain_bank[i]    = drain_tag[i][2:0];
     assign drain_tag_row[i] = drain_tag[i][10:3];
     assign previous[i]      = pick_live & (pick_index == INDEX_BITS'(i));
@@ -114,8 +129,14 @@ module dmm_commit #(
 
   // A pick clears its pending bit one clock after the pick register loads, so the
   // refill leaves that entry out itself. A pick of the epoch before the swap must
-  // neither be left out nor clear anything.
-  assign pick_live     = (|pick_bank) & (pick_epoch == drain_epoch);
+  // neither be left out nor clear anything. pick_live is registered with the pick: it
+  // equals (|pick_bank) & (pick_epoch == drain_epoch), since the pick register loads
+  // every clock and the epoch changes exactly at the edges where swap is high outside
+  // reset.
+  always_ff @(posedge clk) begin
+    pick_live <= ~reset & pick_any & ~swap;
+  end
+
   assign drained[0]    = pick_live & ~pick_epoch;
   assign drained[1]    = pick_live & pick_epoch;
   assign drained_index = pick_index;

@@ -1,6 +1,6 @@
 // Tag entries of one epoch with their three comparators.
-// Each entry holds an 11-bit physical word address and a valid bit behind its own
-// clock gate, plus a pending bit that stays set until the drain has picked it. Both
+// Each entry holds an 11-bit physical word address behind its own clock gate, a valid
+// bit, and a pending bit that stays set until the drain has picked it. Both
 // read ports and the write port compare against every valid entry in S2, and the
 // match vectors leave unencoded so that each user encodes only what it needs.
 module dmm_tag_array #(
@@ -15,6 +15,7 @@ module dmm_tag_array #(
   input  logic [10:0]              read0_phys,
   input  logic [10:0]              read1_phys,
   input  logic [10:0]              write_phys,
+  input  logic                     tag_write,
   input  logic                     allocate,
   input  logic [INDEX_BITS-1:0]    allocate_index,
   input  logic                     drained,
@@ -34,31 +35,36 @@ module dmm_tag_array #(
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic        entry_clk;
+    logic        open;
     logic        load;
     logic        picked;
     logic [10:0] entry_tag;
     logic        entry_valid;
     logic        entry_pending;
 
+    assign open   = tag_write & (allocate_index == INDEX_BITS'(i));
     assign load   = allocate & (allocate_index == INDEX_BITS'(i));
     assign picked = drained & (drained_index == INDEX_BITS'(i));
 
-    // The swap clear and the reset open the gate, because a synchronous clear
-    // cannot act through a closed one. Allocation never meets the clear, as it
-    // only goes to the filling epoch.
+    // The gate opens for every write into the filling epoch at the next free entry,
+    // whether or not the write hits another entry, so its enable waits for no
+    // compare. A write that hits leaves this entry invalid, and the entry's tag is
+    // loaded again by the write that allocates it. The swap clear and the reset open
+    // the gate too, because a synchronous clear cannot act through a closed one.
+    // Allocation never meets the clear, as it only goes to the filling epoch.
     dmm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load | empty),
+      .enable    (open | empty),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_tag   <= write_phys;
-      entry_valid <= ~empty;
+      entry_tag <= write_phys;
     end
 
     always_ff @(posedge clk) begin
+      entry_valid   <= ~empty & (entry_valid | load);
       entry_pending <= ~empty & ~picked & (entry_pending | load);
     end
 

@@ -57,6 +57,7 @@ module dmm_write_stage #(
   logic [1:0]                 write_hit;
   logic [1:0][INDEX_BITS-1:0] write_hit_index;
   logic [1:0]                 allocate_epoch;
+  logic [1:0]                 tag_write_epoch;
 
   // S1 write data
   dmm_clock_gate u_data_gate (
@@ -83,7 +84,8 @@ module dmm_write_stage #(
       assign write_hit_index[e][k] = |(write_match[e] & index_bit_mask(k));
     end
 
-    assign allocate_epoch[e] = write_valid_s1 & filling & ~full & ~write_hit[e];
+    assign tag_write_epoch[e] = write_valid_s1 & filling & ~full;
+    assign allocate_epoch[e]  = tag_write_epoch[e] & ~write_hit[e];
     assign buffer_write      = write_valid_s1 & filling & (write_hit[e] | ~full);
     assign buffer_address    = write_hit[e] ? write_hit_index[e] : fill_index;
 
@@ -97,6 +99,7 @@ module dmm_write_stage #(
       .read0_phys     (read0_phys_s1),
       .read1_phys     (read1_phys_s1),
       .write_phys     (write_phys_s1),
+      .tag_write      (tag_write_epoch[e]),
       .allocate       (allocate_epoch[e]),
       .allocate_index (fill_index),
       .drained        (drained[e]),
