@@ -10,6 +10,19 @@ read during the cycle sees the contents from before it. The block is built flat 
 The ports, their timing, the status encodings, the schedule rules and the reset are given in the
 Carnallite-DMM interface document. This document describes how the engine meets them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 593a469, after the first full pass to a routed database and a whole
+sign-off run (run r03) called for the last changes: the draining-view select and the live-pick
+flag of the drain picker's refill, and the tag entry's clock gate enable (section `Clock gating
+and reset`_). From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and is listed in this section with it. None has been made since.
+
+The outline at the freeze, derived from the scan netlist's area at 50% starting utilization
+(6,415.7 um2 of cells and 7,303.3 um2 of macros, run r04): core 373.68 x 73.44 um (27,443 um2),
+die 378.00 x 77.76 um (29,393 um2).
+
 Units
 -----
 

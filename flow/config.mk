@@ -56,6 +56,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # Clock tree
+# The tree builder keeps its own sink clustering. On the placed database of r04, grouping the
+# clock gates by up to eight within 25 um and the flops by up to ten within 25 um, with the
+# levels below the gates balanced, spread the register arrivals by 113.3 ps at SS and 66.0 ps
+# at FF after the tree, against 80.8 ps and 43.6 ps with the defaults.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -65,9 +69,15 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
-# Detailed routing stops after its second pass (iterations 0 and 1), with no antenna repair
-# after it. The first pass takes 39 minutes on 8 threads and the second about an hour (r03), so
-# this bound lets the run reach a GDS and a whole sign-off run within a working session, with
-# its markers left open.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing stops after its fourth pass (iterations 0 to 3), with no antenna repair after
+# it. In r03 the first pass took 39 minutes on 8 threads and left 28,874 markers, and the second
+# ended at 6,343 after about an hour in all; the later passes work on the markers alone. The bound
+# lets the run reach a GDS and a whole sign-off run within a working session, with the markers
+# that remain left open.
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finish
+# Setup ECO on the routed database before the final report: LVT to SLVT swaps in place, which
+# leave placement and routing as they are (flow/eco.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco.tcl

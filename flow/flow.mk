@@ -77,8 +77,9 @@ $(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.t
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl $(FLOW_SETTINGS)/Routing.txt
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_SETTINGS)/Finish.txt
 	$(ORFS) do-finish do-gds
+	grep "^ECO" $(FLOW_LOGS)/6_report.log
 
 # Global route of the tree's database for its congestion map
 congestion: $(FLOW_RESULTS)/4_cts.odb flow/congestion.tcl flow/global_route_pre.tcl
