@@ -120,8 +120,8 @@ module dmm_commit #(
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
-    assign drain_pending[i] = pending[view_epoch[i / GROUP]][i];
-    assign drain_tag[i]     = tag[view_epoch[i / GROUP]][i];
+    assign drain_pending[i] = view_epoch[i / GROUP] ? pending[1][i] : pending[0][i];
+    assign drain_tag[i]     = view_epoch[i / GROUP] ? tag[1][i] : tag[0][i];
     assign drain_bank[i]    = drain_tag[i][2:0];
     assign drain_tag_row[i] = drain_tag[i][10:3];
     assign previous[i]      = pick_live & (pick_index == INDEX_BITS'(i));
