@@ -13,7 +13,7 @@ Carnallite-DMM interface document. This document describes how the engine meets 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 593a469, after the first full pass to a routed database and a whole
+The RTL is frozen at commit 33407f4, after the first full pass to a routed database and a whole
 sign-off run (run r03) called for the last changes: the draining-view select and the live-pick
 flag of the drain picker's refill, and the tag entry's clock gate enable (section `Clock gating
 and reset`_). From the freeze on, an RTL change needs a reason from a report, a review or a
@@ -355,10 +355,14 @@ floorplan or the RTL, because repair after routing is not expected to recover it
 Power grid and IR drop
 ----------------------
 
-The grid uses M1 and M2 followpins on the cell rows, M5 and M6 straps, sparse M7 straps that join
-M6 to the mesh, and an M8 and M9 mesh. M7 straps are kept sparse because M7 also carries signals.
-The macro supply pins are horizontal M4 stripes, and the M5 straps that cross the macros connect
-them. Signals use M1 to M7 only.
+The grid uses M1 and M2 followpins on the cell rows, M5 and M6 straps every 5.4 um, M7 straps
+every 10.8 um that join M6 to the mesh, and an M8 and M9 mesh with a VDD and a VSS strap in every
+5.4 um (1.6 um wide, 1.1 um apart, within the deck's 2 um maximum width). M7 straps are kept
+sparser because M7 also carries signals; no signal runs on M8 or M9. The macro supply pins are
+horizontal M4 stripes, and the M5 straps that cross the macros connect them. Signals use M1 to M7
+only. With M9 straps every 21.6 um and M8 every 10.8 um, the drop was 7.46% at a buffer macro and
+2.9% on average over the strip (run r03), so the mesh was made dense over the whole strip rather
+than over the banks alone, and each 16 um bump pad now covers about three straps of its rail.
 
 Static IR drop is analysed at typical with VDD and VSS fed at the chip's bump positions, a bump of
 each rail about every 50 um. The block's supply pins are pad-wide on M9 at those positions, not
@@ -366,8 +370,7 @@ whole straps, so the analysis sees the crowding that the chip will have. The mac
 as 3.0 mW per bank and 1.5 mW per buffer macro (24 mW and 9 mW in all). Both are estimates. The
 drop must stay under 3% per rail.
 
-Near the banks the power density is about twice the strip's average, so the M8 and M9 mesh is
-densest over them. Four banks side by side draw 12 mW in 83 x 42 um, about 3.4 W/mm2, and were
+Near the banks the power density is about twice the strip's average. Four banks side by side draw 12 mW in 83 x 42 um, about 3.4 W/mm2, and were
 estimated at about 5.8% with point feeds and 3.0% with pad-wide feeds (design review, R6). A pair
 of banks is about 41 um wide and fits within one bump pitch, so no more than two banks stand side
 by side.
