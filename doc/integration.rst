@@ -3,8 +3,8 @@ Carnallite-DMM integration notes
 
 The engine is delivered as a hard block, level ``dmm``, one beside each processor cluster. It is a
 strip of aspect ratio 5:1 with the cluster on its north edge and the operand network on its south
-edge, planned at about 365 x 73 um. The outline is fixed at RTL freeze, and its figure is in the
-LEF and the run records.
+edge. The outline is fixed at RTL freeze: the die is 380.16 x 77.76 um (29,561 um2) with a core
+of 375.84 x 73.44 um (run r04), and the LEF gives it.
 
 Two revisions ship. The base revision ``dmm`` has the read responses on the west third of the
 south edge. The ECO revision ``dmm_eco`` moves them to the east third, where the relocated port of

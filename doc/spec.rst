@@ -20,8 +20,9 @@ and reset`_). From the freeze on, an RTL change needs a reason from a report, a 
 failing test, and is listed in this section with it. None has been made since.
 
 The outline at the freeze, derived from the scan netlist's area at 50% starting utilization
-(6,415.7 um2 of cells and 7,303.3 um2 of macros, run r04): core 373.68 x 73.44 um (27,443 um2),
-die 378.00 x 77.76 um (29,393 um2).
+(6,452.0 um2 of cells and 7,303.3 um2 of macros, run r04): core 375.84 x 73.44 um (27,602 um2),
+die 380.16 x 77.76 um (29,561 um2). The core's width is rounded up to the floorplan's grid of
+2.16 um, so the scan netlist fills 49.8% of it.
 
 Units
 -----
@@ -228,8 +229,10 @@ The outline was first derived from the customer's size estimate. The standard ce
 (280.90 um2 each, 1,685.4 um2 in all). At the starting utilization of 50%, with cells and macros
 counted over the core, the core is about 26,600 um2, which is about 365 x 73 um at 5:1. The outline
 is fixed at RTL freeze from the measured area of the scan netlist, because scan flops add about
-300 um2. The scan netlist of run r01 has 6,373.5 um2 of cells, which with the macros at 50% gives
-a core of 373.68 x 73.44 um (27,443 um2) and a die of 378.00 x 77.76 um (29,393 um2).
+300 um2. The scan netlist of run r01 had 6,373.5 um2 of cells, which with the macros at 50% gave
+a core of 373.68 x 73.44 um (27,443 um2). The scan netlist of the RTL freeze (run r04) has
+6,452.0 um2, which fixes the core at 375.84 x 73.44 um (27,602 um2) and the die at
+380.16 x 77.76 um (29,561 um2), as given in `RTL freeze`_.
 
 The 14 macros stand in one row flush with the north core edge. All macro pins are on M4 on the
 left edge, so the macros are placed in facing pairs, one in MY and one in R0, that share a pin

@@ -50,6 +50,12 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # access on M1 and M2: without it the first detailed-routing pass of r02 ended with 10,800 M2
 # end-of-line and 4,100 M2 short markers in the dense logic.
 export PLACE_DENSITY = 0.60
+# Global placement is timing-driven without its routability mode. That mode never reached its
+# target here and fell back to its least congested snapshot: in r03 at -36.2 ps after detailed
+# placement, and in r04 at -166.1 ps with 18% more wire (685.6 against 578.5 million HPWL units).
+# Without it the same floorplan placed at -31.5 ps. The padding and the reserves of global
+# routing give the routing room instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
