@@ -10,31 +10,33 @@ OpenROAD-flow-scripts.
 
 ![Routed block](runs/dmm_final.png)
 
-The block is not signed off. The first full pass has reached a routed database and a GDS (run
-r03), with detailed routing bounded to two passes, so the layout still has routing markers. The
-first whole sign-off run and `make signoff` ran on that GDS. Every check that failed stands in
-`signoff/pending` with its figure and cause, and the record of run r03 gives the diagnosis.
-RTL freeze is not declared yet, because the routed setup miss on the drain picker's refill calls
-for an RTL change. The RTL last changed at commit c8ed5d9.
+The block is not signed off. The first full pass reached a routed database, a GDS and a whole
+sign-off run (run r03); every check that failed stands in `signoff/pending` with its figure and
+cause. The RTL changes that this pass called for (the drain picker's refill and the tag entries'
+clock gate enables) are in, and RTL freeze is declared at commit 33407f4 (specification, section
+RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,602 um2), die
+380.16 x 77.76 um (29,561 um2). The second pass on the frozen RTL (run r04) adds a dense power
+mesh, placement without the placer's routability mode, three detailed-routing passes and a setup
+ECO on the routed database; its record gives the state reached.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
 Figures name the run and the commit of the flow that made them. Sign-off figures come from the
-whole sign-off run on the GDS of r03.
+whole sign-off run on the GDS of r03, whose RTL was that before the freeze.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | -248.2 ps, 469 of 10,367 endpoints, -28.09 ns in all (sign-off); open | r03 (6e4aded) |
-| Placed setup before routing | WNS no worse than -59 ps | -36.2 ps | r03 (6e4aded) |
+| Placed setup before routing | WNS no worse than -59 ps | -31.5 ps, TNS -0.76 ns (frozen RTL) | r04 (fb00677) |
 | Hold, every mode and corner | no violation | +3.0 ps worst (sign-off) | r03 (6e4aded) |
 | Read latency | 6 clocks or fewer | 5 clocks | bench, r03 (6e4aded) |
 | Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r03 (6e4aded) |
 | Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r03 (6e4aded) |
-| Standard cells | about 48,000 (estimate) | 47,698 synthesized, 56,028 in the final netlist (taps and fillers aside) | r03 (6e4aded) |
-| Starting utilization | 50% | 49.8% (scan netlist over the core), 53.6% final | r03 (6e4aded) |
-| Core outline | 5:1 strip | 373.68 x 73.44 um (27,443 um2), die 378.00 x 77.76 um (29,393 um2) | r01 (d1b6806), r03 |
+| Standard cells | about 48,000 (estimate) | 48,048 synthesized (frozen RTL); 56,028 in the final netlist of r03 (taps and fillers aside) | r04 (fb00677), r03 (6e4aded) |
+| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53.6% final in r03 | r04 (fb00677), r03 (6e4aded) |
+| Core outline | 5:1 strip | 375.84 x 73.44 um (27,602 um2), die 380.16 x 77.76 um (29,561 um2), fixed at RTL freeze | r04 (fb00677) |
 | SLVT share | at most 25% of cells | 2.4% | r03 (6e4aded) |
 | Clock skew over every register | at most 80 ps | 133.0 ps at SS, 93.3 ps at FF (101.1 ps over the flops alone at SS); open | r03 (6e4aded) |
 | Clock slew at register pins | at most 60 ps | 67.4 ps at TT at 9 pins; open | r03 (6e4aded) |
@@ -45,7 +47,7 @@ whole sign-off run on the GDS of r03.
 | DRC, LVS | clean | 11 rules broken in 61 of 304 windows, 404 shorts; open | r03 (6e4aded) |
 | Scan shift | every chain | 8 chains of 563 to 564 flops shift and match the chain list | r03 (6e4aded) |
 | Four-state reset | no unknown control output | none on the RTL and on the final netlist | r03 (6e4aded) |
-| Mutants, coverage | 85% / 70%, 90% lines and branches | 30/30 and 20/20 caught, 100% of 137 lines and 32 branches | r03 (6e4aded) |
+| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | CI on 33407f4 |
 
 ## Building and testing
 
