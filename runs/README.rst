@@ -48,3 +48,12 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0
      - 6,343 after two passes
      - 6,784 after placement
+   * - `r04 <r04-rtl-freeze.rst>`_
+     - fb00677
+     - global route, stopped: not converging (frozen RTL 33407f4)
+     - -31.5 after placement
+     - -761
+     - 9.9 after the clock tree
+     - not converged (15 in the first start)
+     - not routed
+     - 6,796 after placement
