@@ -15,9 +15,12 @@ sign-off run (run r03); every check that failed stands in `signoff/pending` with
 cause. The RTL changes that this pass called for (the drain picker's refill and the tag entries'
 clock gate enables) are in, and RTL freeze is declared at commit 33407f4 (specification, section
 RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,602 um2), die
-380.16 x 77.76 um (29,561 um2). The second pass on the frozen RTL (run r04) adds a dense power
-mesh, placement without the placer's routability mode, three detailed-routing passes and a setup
-ECO on the routed database; its record gives the state reached.
+380.16 x 77.76 um (29,561 um2). The second pass on the frozen RTL (run r04) placed the block at
+-31.5 ps of setup, within the rule of -59 ps, but its global route did not converge to zero
+overflow, so the flow as committed does not yet reach a GDS of the frozen RTL and `make signoff`
+stops at global routing. The record of r04 gives the trials and the diagnosis: the flow's wire
+estimate is about a third lighter than the routed extraction, and the placements that spread the
+cells enough for routing miss the placement rule by about 100 ps.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
@@ -42,7 +45,7 @@ whole sign-off run on the GDS of r03, whose RTL was that before the freeze.
 | Clock slew at register pins | at most 60 ps | 67.4 ps at TT at 9 pins; open | r03 (6e4aded) |
 | Static IR drop | 3% per rail | 7.46% VDD, 6.03% VSS at a buffer macro; open | r03 (6e4aded) |
 | Power at the workload | | 97.4 mW (sign-off estimate) | r03 (6e4aded) |
-| Global route overflow | none | 0 | r03 (6e4aded) |
+| Global route overflow | none | 0 on the RTL before the freeze; on the frozen RTL not converged (15 tracks over in r04's first start); open | r03 (6e4aded), r04 (fb00677) |
 | Detailed route | no marker | 6,343 markers after two passes; open | r03 (6e4aded) |
 | DRC, LVS | clean | 11 rules broken in 61 of 304 windows, 404 shorts; open | r03 (6e4aded) |
 | Scan shift | every chain | 8 chains of 563 to 564 flops shift and match the chain list | r03 (6e4aded) |
