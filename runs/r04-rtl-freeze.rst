@@ -128,6 +128,28 @@ clock-tree database routed with 35% of M2 and 20% of M3 in reserve (instead of 4
 no better: its first 30 iterations ended over capacity too, and it was stopped in its second
 round.
 
+Two more trials started from the same floorplan, placed, built the tree and routed globally:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Placement
+     - Setup after placement
+     - Global route
+   * - routability mode on, target density 0.60
+     - -166.1 ps, TNS -30.3 ns
+     - stopped in its first 30 extra iterations at the end of the session
+   * - routability mode off, target density 0.52
+     - -154.3 ps, TNS -30.4 ns
+     - not converged in its first 30 extra iterations; took non-default rules off clock nets
+   * - routability mode off, target density 0.60 (this run)
+     - -31.5 ps, TNS -0.76 ns
+     - not converged in two rounds of 30
+
+So spreading the cells more costs about 120 ps at placement and does not by itself bring the
+global route to zero overflow.
+
 Against r03, whose global route reached zero overflow after 13 extra iterations, the first
 start's demand was 5% higher in all (901,680 against 857,000 um of wire), 8% on M3 and 24% on
 M5, with 1,339 clock nets against 1,383. The overflow stayed on the horizontal layers (M2, M4,

@@ -19,8 +19,8 @@ RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,60
 -31.5 ps of setup, within the rule of -59 ps, but its global route did not converge to zero
 overflow, so the flow as committed does not yet reach a GDS of the frozen RTL and `make signoff`
 stops at global routing. The record of r04 gives the trials and the diagnosis: the flow's wire
-estimate is about a third lighter than the routed extraction, and the placements that spread the
-cells enough for routing miss the placement rule by about 100 ps.
+estimate is about a third lighter than the routed extraction, and placements that spread the
+cells more miss the placement rule by about 120 ps without routing either.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
