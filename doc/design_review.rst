@@ -63,7 +63,8 @@ covers it.
        point feeds and 3.0% with pad-wide feeds, against 3%.
      - Medium
      - No more than two banks side by side, pad-wide feeds at the bumps, sparse M7 joins, the mesh
-       densest over the banks.
+       densest over the banks. Since run r05 the two pairs of each side stand 16 um apart, to
+       widen the centre gap for routing (specification, Power grid and IR drop).
      - The sign-off IR check with the bump feeds and the estimated macro powers.
    * - R7
      - With banks flush with the north edge, a clock pin at mid height faces a bank and has no

@@ -236,11 +236,18 @@ a core of 373.68 x 73.44 um (27,443 um2). The scan netlist of the RTL freeze (ru
 
 The 14 macros stand in one row flush with the north core edge. All macro pins are on M4 on the
 left edge, so the macros are placed in facing pairs, one in MY and one in R0, that share a pin
-channel of about 8 um. Banks lie towards both ends of the row, with no more than two side by side
-(see `Power grid and IR drop`_). The six buffer macros lie towards the centre, close to the tag
-arrays that address them. The row needs 183.9 um of macro width and about 56 um for the seven
-channels, which leaves about 125 um of the 365 um for the centre gap and the space between the
-pairs.
+channel of about 8 um. Banks lie towards both ends of the row, in two pairs a side with two pin
+channels (16 um) between the pairs. The six buffer macros lie towards the centre, close to the tag
+arrays that address them. The row needs 183.9 um of macro width and about 88 um for the channels
+and the space between the pairs, which leaves the centre gap about 111 um wide.
+
+The centre gap is wide because the strip's east-west traffic converges there. In run r04 the
+space left over went between the bank pairs instead (56 um a side, with a 30 um centre gap), and
+global routing did not converge: the horizontal layers ran over capacity in the column beside the
+east drain buffer, where the tag compares and the bank and buffer read data from the east half
+cross into the centre. The space between the pairs, above the cell band, was nearly empty of
+logic. With the gap moved to the centre (run r05), global routing reached zero overflow in its
+first ten extra iterations, with 8% less wire.
 
 A gap in the row at the centre takes the step bus pins, the S0 and S1 registers and the address
 map, so the three address broadcasts into the tags start from the middle and each runs half the
@@ -373,10 +380,12 @@ whole straps, so the analysis sees the crowding that the chip will have. The mac
 as 3.0 mW per bank and 1.5 mW per buffer macro (24 mW and 9 mW in all). Both are estimates. The
 drop must stay under 3% per rail.
 
-Near the banks the power density is about twice the strip's average. Four banks side by side draw 12 mW in 83 x 42 um, about 3.4 W/mm2, and were
-estimated at about 5.8% with point feeds and 3.0% with pad-wide feeds (design review, R6). A pair
-of banks is about 41 um wide and fits within one bump pitch, so no more than two banks stand side
-by side.
+Near the banks the power density is about twice the strip's average. Four banks side by side
+draw 12 mW in 83 x 42 um, about 3.4 W/mm2, and were estimated at about 5.8% with point feeds and
+3.0% with pad-wide feeds (design review, R6). With the centre gap widened for routing (see
+`Floorplan`_), the four banks of each side stand in 99 x 42 um, about 2.9 W/mm2, two pairs 16 um
+apart. The M8 and M9 mesh has a strap of each rail every 5.4 um over the whole core, and the
+sign-off IR check with the bump feeds judges the result.
 
 Scan
 ----

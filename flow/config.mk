@@ -72,15 +72,16 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
-# Routing
+# Global route
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
-# Detailed routing stops after its third pass (iterations 0 to 2), with no antenna repair after
-# it. In r03 the first pass took 39 minutes on 8 threads and left 28,874 markers, and the second
-# ended at 6,343 after about an hour in all; the later passes work on the markers alone. The bound
-# lets the run reach a GDS and a whole sign-off run within a working session, with the markers
-# that remain left open.
-export DETAILED_ROUTE_END_ITERATION = 2
+
+# Detailed route
+# Detailed routing stops after its sixth pass (iterations 0 to 5), with no antenna repair after
+# it. In r03 the first pass took 39 minutes on 8 threads and the second 27, and the later passes
+# work on the markers alone, in a few minutes each. The bound lets the run reach a GDS and a whole
+# sign-off run within a working session, with the markers that remain left open.
+export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finish

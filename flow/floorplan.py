@@ -168,16 +168,18 @@ def main():
 
     # Facing pairs put the mirrored macro (pins on its east edge) west of the upright one.
     # Back-to-back neighbours abut, since neither edge has pins. The banks stand at both ends,
-    # and what the row leaves over separates the two bank pairs of each side, so that no more
-    # than two banks, at twice the strip's power density, are side by side.
+    # each bank pair two pin channels from the next, and what the row leaves over widens the
+    # centre gap, where the strip's east-west traffic converges on the step port, the hit check
+    # and the commit sequencer.
     step_pins = sorted((t for t in block.getBTerms() if t.getName().startswith("step_")),
                        key=lambda t: bus_key(t.getName()))
-    centre_gap = max(CENTRE_GAP_MIN, snap_up(len(step_pins) * STEP_PIN_PITCH + 8.0, GRID_X))
+    centre_gap_min = max(CENTRE_GAP_MIN, snap_up(len(step_pins) * STEP_PIN_PITCH + 8.0, GRID_X))
     pair_width = 2 * bank_width + PIN_CHANNEL
     side_width = 2 * pair_width + (2 * buffer_width + PIN_CHANNEL) + buffer_width
+    pair_gap = 2 * PIN_CHANNEL
     # Each macro starts on the site grid, which costs up to a site a macro.
-    pair_gap = math.floor((core_width - centre_gap - 2 * side_width - 14 * SITE_WIDTH) / 2 / SITE_WIDTH) * SITE_WIDTH
-    if pair_gap < 2 * PIN_CHANNEL:
+    centre_gap = math.floor((core_width - 2 * pair_gap - 2 * side_width - 14 * SITE_WIDTH) / SITE_WIDTH) * SITE_WIDTH
+    if centre_gap < centre_gap_min:
         raise SystemExit(f"core {core_width:.1f} um too narrow for the macro row")
 
     row = [

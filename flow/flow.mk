@@ -16,12 +16,13 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
-.PHONY: synth floorplan place cts route finish flow-ci congestion
+.PHONY: synth floorplan place cts global-route route finish flow-ci congestion
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_LOGS)/3_6_report_place.log $(FLOW_REPORTS)/3_place.png
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_LOGS)/4_2_report_clock.log
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -74,8 +75,11 @@ $(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.t
 	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=4_2_report_clock > /dev/null
 	grep "^REPORT" $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl $(FLOW_SETTINGS)/Routing.txt
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl $(FLOW_SETTINGS)/Global_route.txt
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_SETTINGS)/Finish.txt
 	$(ORFS) do-finish do-gds
