@@ -41,6 +41,7 @@ CLOCK_PIN_HEIGHT = 15.0
 CLOCK_PIN_TOLERANCE = 1.5
 CENTRE_TOLERANCE = 0.02
 BAND_TOLERANCE = 10.0
+PAIR_GAP = 16.0
 ROUTING_LAYER = "M7"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
@@ -232,7 +233,7 @@ def check_macros(check, block, dbu, settings):
     check.rule("macro_orientation", sequence and facing and len(row) % 2 == 0,
                f"{' '.join(orients)}; pins facing: {facing}; channels {channel_text}")
 
-    # Banks count as side by side when no other macro and less than a bank's width lie between
+    # Banks count as side by side when no other macro and less than two pin channels lie between
     longest = 0
     run = 0
     previous = None
@@ -241,7 +242,7 @@ def check_macros(check, block, dbu, settings):
             run = 0
             previous = None
             continue
-        if previous is not None and inst.getBBox().xMin() - previous.getBBox().xMax() < width(previous.getBBox()):
+        if previous is not None and inst.getBBox().xMin() - previous.getBBox().xMax() < PAIR_GAP * dbu:
             run += 1
         else:
             run = 1
@@ -463,6 +464,12 @@ def selftest(block, synth_block, floorplan_block, settings, chain_path):
     move(bank, (x, y - 5 * dbu), bank.getOrient())
     attempt("bank moved 5 um south", "macro_north_flush")
     move(bank, (x, y), bank.getOrient())
+
+    banks = [inst for inst in row if inst.getMaster().getName() == BANK]
+    location = banks[2].getLocation()
+    move(banks[2], (location[0] - 8 * dbu, location[1]), banks[2].getOrient())
+    attempt("third bank moved 8 um west", "banks_side_by_side")
+    move(banks[2], location, banks[2].getOrient())
 
     location, orient = buffer.getLocation(), buffer.getOrient()
     move(buffer, location, "R180")
