@@ -77,10 +77,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 
 # Detailed route
-# Detailed routing stops after its sixth pass (iterations 0 to 5), with no antenna repair after
-# it. In r03 the first pass took 39 minutes on 8 threads and the second 27, and the later passes
-# work on the markers alone, in a few minutes each. The bound lets the run reach a GDS and a whole
-# sign-off run within a working session, with the markers that remain left open.
+# Detailed routing stops after its fifth pass (iterations 0 to 4), with no antenna repair after
+# it. In r05 the passes took 51, 81, 73, 36 and 6 minutes on 8 threads and left 28,403, 6,940,
+# 5,774, 291 and 24 markers, and the final check counted 14. The first three passes reroute the
+# whole block, and the later ones only the markers.
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
