@@ -157,8 +157,7 @@ With the routes extracted, the ECO stage found no failing endpoint and swapped n
     ECO swaps 0 taken_back_for_hold 0 slvt_cells 672 of 57028 (1.2%)
 
 Setup came out 70 ps better than at the end of global routing (-61.6 ps with the scaled
-estimate), which the estimate's margin on the repaired paths explains only in part. It was not
-traced further.
+estimate). The cause was not traced.
 
 Sign-off
 --------
@@ -202,6 +201,24 @@ Sign-off
    * - power at the workload
      - 97.4 mW
      - 98.5 mW
+
+The worst path of each mode and corner in the sign-off timing reports::
+
+    func  SS setup     8.9 ps  u_addr_map.read1_phys_s1[7] -> u_write_stage.epoch[1].u_copy1.u_regfile
+    func  SS hold    -18.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+    func  TT setup   263.7 ps  u_addr_map.entry[7].entry_size[5] -> scan_out[7]
+    func  TT hold    -10.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+    func  FF setup   313.0 ps  u_addr_map.entry[7].entry_size[5] -> scan_out[7]
+    func  FF hold     -5.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+    shift SS setup   521.1 ps  rst_n -> u_reset_sync.release_sync[0]
+    shift SS hold    -18.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+    shift TT setup   543.3 ps  rst_n -> u_reset_sync.release_sync[0]
+    shift TT hold    -10.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+    shift FF setup   553.7 ps  rst_n -> u_reset_sync.release_sync[0]
+    shift FF hold     -5.0 ps  scan_in[3] -> u_write_stage.epoch[1].u_tags.entry[30].entry_tag[0]
+
+The worst setup path is the read address into a forwarding buffer of the east epoch, the path
+that led r04's placement with the scaled estimate (-199.4 ps there).
 
 The IR drop passes with the dense M8 and M9 mesh and the bump feeds, with the bank pairs 16 um
 apart. The two pending rows of setup and IR drop were removed.
