@@ -80,3 +80,8 @@ min = 1.0
 [[goal]]
 figure = "bench_drain_clocks"
 max = 256
+
+# Outline fixed at RTL freeze: die 380.16 x 77.76 um from the scan netlist at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29562
