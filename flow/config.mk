@@ -86,5 +86,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finish
 # Setup ECO on the routed database before the final report: LVT to SLVT swaps in place, which
-# leave placement and routing as they are (flow/eco.tcl).
+# leave placement and routing as they are. A session of its own extracts the routed database and
+# finds the swaps (flow/eco_plan.tcl); the final report applies them to the database that was
+# never extracted (flow/eco.tcl), so the final database keeps the patches of detailed routing.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco.tcl

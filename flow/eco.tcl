@@ -1,168 +1,37 @@
-# Setup ECO on the routed database: LVT to SLVT swaps in place
+# Setup ECO on the routed database, second half: apply the list of swaps
 #
 # Sourced by the flow before the final report (PRE_FINAL_REPORT_TCL), on the routed and filled
-# database. The LVT and SLVT variants of an ASAP7 cell share their footprint and pins, so a swap
-# leaves placement and routing as they are. Timing is at the slow corner with parasitics extracted
-# from the routes. For each failing endpoint, worst first, the data-path cells of its worst path are
-# swapped, the largest cell delay first, until the swaps are expected to cover the endpoint's miss.
-# After each pass, the swaps on the worst hold path of every endpoint that then misses hold at the
-# fast corner are taken back. Clock tree cells are not touched.
-# SLVT stays under DMM_ECO_SLVT_SHARE of all cells (the specification allows 25%).
+# database, which has never been extracted and so still holds the patches of detailed routing.
+# The list comes from flow/eco_plan.tcl, one instance and its new master per line. A line that
+# names no instance or no master, or an instance whose master has another footprint, stops the
+# flow.
 
-set eco_target 5.0
-set eco_share [expr {[info exists ::env(DMM_ECO_SLVT_SHARE)] ? $::env(DMM_ECO_SLVT_SHARE) : 0.20}]
-set eco_passes 4
-
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-
-proc eco_figures {label} {
-  puts [format "ECO %s setup_wns_ps %.1f tns_ps %.1f failing %d hold_wns_fast_ps %.1f" $label \
-    [worst_slack -corner slow -max] \
-    [total_negative_slack -corner slow -max] \
-    [sta::endpoint_violation_count max] \
-    [worst_slack -corner fast -min]]
+set list_file $::env(RESULTS_DIR)/6_0_eco_swaps.txt
+if {![file exists $list_file]} {
+  error "ECO: $list_file is missing"
 }
-
-# The SLVT twin of an LVT cell, or "" if there is none
-proc eco_slvt_cell {inst} {
-  set master [get_property $inst ref_name]
-  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem]} {
-    return ""
+set block [ord::get_db_block]
+set db [ord::get_db]
+set applied 0
+set in [open $list_file r]
+while {[gets $in line] >= 0} {
+  if {[llength $line] != 2} {
+    error "ECO: cannot parse '$line'"
   }
-  set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]
-  if {![llength $twin]} {
-    return ""
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO: no instance or master for '$line'"
   }
-  return [lindex $twin 0]
+  set old [$inst getMaster]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "ECO: $master_name has another footprint than [$old getName] at $name"
+  }
+  if {![$inst swapMaster $master]} {
+    error "ECO: the swap at '$line' failed"
+  }
+  incr applied
 }
-
-proc eco_cell_count {} {
-  set total 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} $master]} {
-      continue
-    }
-    incr total
-    if {[string match *_ASAP7_75t_SL $master]} {
-      incr slvt
-    }
-  }
-  return [list $total $slvt]
-}
-
-# Clock network instances: the tree's buffers, the clock gates and the macro clock buffers
-set clock_insts [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set clock_insts [[$iterm getInst] getName] 1
-    }
-  }
-}
-
-eco_figures before
-lassign [eco_cell_count] total slvt
-set budget [expr {int($eco_share * $total) - $slvt}]
-puts "ECO cells $total slvt $slvt budget $budget"
-
-set swaps 0
-set reverted 0
-set swapped [dict create]
-set hold_floor [expr {min(0.0, [worst_slack -corner fast -min])}]
-for {set pass 1} {$pass <= $eco_passes && $budget > 0} {incr pass} {
-  # Endpoints first: a swap invalidates every path found before it, but not pins and instances
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  if {![llength $endpoints]} {
-    break
-  }
-  set pass_swaps 0
-  foreach endpoint $endpoints {
-    if {$budget <= 0} {
-      break
-    }
-    set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
-    set slack [get_property $path slack]
-    if {$slack >= $eco_target} {
-      continue
-    }
-    # LVT cells of the worst path with their delays
-    set cells {}
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$previous ne "" && $inst ne "" && [get_property $pin direction] eq "output"} {
-        if {![dict exists $clock_insts [get_full_name $inst]] && [eco_slvt_cell $inst] ne ""} {
-          lappend cells [list [expr {$arrival - $previous}] $inst]
-        }
-      }
-      set previous $arrival
-    }
-    # Largest delays first, until the swaps are expected to cover the miss: an SLVT cell is
-    # taken to be about a fifth faster than its LVT twin
-    set needed [expr {$eco_target - $slack}]
-    foreach cell [lsort -real -decreasing -index 0 $cells] {
-      if {$needed <= 0 || $budget <= 0} {
-        break
-      }
-      lassign $cell delay inst
-      set old [lindex [get_lib_cells -of_objects $inst] 0]
-      replace_cell $inst [eco_slvt_cell $inst]
-      dict set swapped [get_full_name $inst] [list $inst $old]
-      set needed [expr {$needed - 0.2 * $delay}]
-      incr swaps
-      incr pass_swaps
-      incr budget -1
-    }
-  }
-  # Take back the swaps on the worst hold path of every endpoint that now misses hold
-  if {[worst_slack -corner fast -min] < $hold_floor} {
-    set hold_endpoints {}
-    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $hold_floor] {
-      lappend hold_endpoints [get_property $path endpoint]
-    }
-    foreach endpoint $hold_endpoints {
-      set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
-      set undo {}
-      foreach point [get_property $path points] {
-        set inst [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$inst ne "" && [dict exists $swapped [get_full_name $inst]]} {
-          lappend undo [get_full_name $inst]
-        }
-      }
-      foreach name [lsort -unique $undo] {
-        lassign [dict get $swapped $name] inst old
-        replace_cell $inst $old
-        dict unset swapped $name
-        incr reverted
-        incr budget
-      }
-    }
-  }
-  eco_figures "pass $pass ($pass_swaps swaps)"
-  if {$pass_swaps == 0} {
-    break
-  }
-}
-
-lassign [eco_cell_count] total slvt
-puts [format "ECO swaps %d taken_back_for_hold %d slvt_cells %d of %d (%.1f%%)" $swaps $reverted $slvt $total \
-  [expr {100.0 * $slvt / $total}]]
-eco_figures after
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+close $in
+puts "ECO applied $applied swaps from [file tail $list_file]"

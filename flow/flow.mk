@@ -81,7 +81,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_SETTINGS)/Finish.txt
+# Setup ECO: the swaps are found in a session that extracts the routed database and writes none,
+# and applied before the final report to the database that was never extracted
+$(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/5_route.odb flow/eco_plan.tcl $(FLOW_SETTINGS)/Finish.txt
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
+	grep "^ECO" $(FLOW_LOGS)/6_0_eco_plan.log
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
+		$(FLOW_SETTINGS)/Finish.txt
 	$(ORFS) do-finish do-gds
 	grep "^ECO" $(FLOW_LOGS)/6_report.log
 

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run (r05), written by ``make signoff
-SIGNOFF_FLAGS=--record``, and ``dmm_final.png`` is the routed layout of r05. Slack is at the slow
+the main figures of the last whole sign-off run (r05b), written by ``make signoff
+SIGNOFF_FLAGS=--record``, and ``dmm_final.png`` is the routed layout of r05 (r05b has the same routes). Slack is at the slow
 corner (setup) and the fast corner (hold) in mode ``func``, from the flow's own reports unless the
 record says that a sign-off run gave it. Overflow is the global router's total. DRC is the
 detailed router's final count. Area is the standard-cell area without macros, taps or fill.
@@ -66,3 +66,12 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0
      - 14 after five passes
      - 6,943 after placement
+   * - `r05b <r05b-final-database.rst>`_
+     - 2f1c0a3
+     - finish again on r05's routes, whole sign-off run
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - -18.0 at SS (sign-off)
+     - 0
+     - 13 in the sign-off read (38,134 in r05's)
+     - as r05
