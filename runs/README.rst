@@ -67,7 +67,7 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 14 after five passes
      - 6,943 after placement
    * - `r05b <r05b-final-database.rst>`_
-     - 2f1c0a3
+     - dae1b30
      - finish again on r05's routes, whole sign-off run
      - +8.9 (sign-off)
      - 0 (sign-off)
