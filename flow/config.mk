@@ -49,7 +49,11 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # Each cell is padded by one site on both sides, in global and in detailed placement, for pin
 # access on M1 and M2: without it the first detailed-routing pass of r02 ended with 10,800 M2
 # end-of-line and 4,100 M2 short markers in the dense logic.
-export PLACE_DENSITY = 0.60
+# The density target is 0.55, about 12% over the least feasible (0.49). Timing-driven placement
+# raises it by a tenth, and at 0.60 the logic gathered in the middle and left the bands under banks
+# 0, 1, 6 and 7 empty, so the middle ran at the target and the first detailed-routing pass of r05
+# left 28,403 markers. At 0.50 the logic filled the strip but placement read -142.0 ps.
+export PLACE_DENSITY = 0.55
 # Global placement is timing-driven without its routability mode. That mode never reached its
 # target here and fell back to its least congested snapshot: in r03 at -36.2 ps after detailed
 # placement, and in r04 at -166.1 ps with 18% more wire (685.6 against 578.5 million HPWL units).
