@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work. Every fin
 a concrete case, worked through step by step, in which the plan fails, and the plan was fixed
 before design began. Rows R1 to R7 are from the review of the architecture, rows S1 to S3 from
 a second review of the plan, which found gaps in the ordering rules, and rows M1 to M3 from the
-model checking of the pipeline. Each fix now stands in the
+model checking of the pipeline. Rows C1 to C5 are from the review of the clock structure that
+replaced the stock tree after run r05, and rows V1 to V7 from the review of r05's sign-off
+results. Each fix now stands in the
 interface document or the specification. The last column names the testbench case or the run that
 covers it.
 
@@ -47,7 +49,9 @@ covers it.
      - A buffered M5 clock trunk from the west edge gives taps at 20 um and 345 um about 165 ps
        apart, against 80 ps of skew.
      - High
-     - No trunk. The tree builder makes the whole tree from the clock pin.
+     - No trunk. The tree builder makes the whole tree from the clock pin. Since run r06 a trunk
+       only carries the clock to the middle, and a spine of equal branches splits it from there
+       (rows C1 to C5).
      - ``make skew`` after clock tree synthesis, with each register's arrival against its x
        position.
    * - R5
@@ -117,6 +121,91 @@ covers it.
      - High
      - The select is registered with the read and travels with it (specification, Pipeline).
      - ``pipeline.m`` variant P3. Bench run ``boundary``, segments P3 and E2.
+
+   * - C1
+     - The 16 address map entries' gates each drive 23 flops over 112 to 117 um, and the 64-flop
+       gates span up to 86 um. Even on ICGx8DC, 586 to 599 flop clock pins see 62 to 98 ps of
+       slew at TT, and these flops arrive last (493 ps at SS against 446 ps for tag entries).
+     - High
+     - A gate whose flops do not fit one leaf group (12 flops within 15 um) is cloned, one clone
+       a group, on the same enable and test enable (specification, Clock tree).
+     - Sign-off clocks group (slew at TT) and ``make skew`` on the final database of r06.
+   * - C2
+     - A macro clock built one stage ahead of the flops leads them by 14 to 20 ps at FF but by 31
+       to 44 ps at SS, because the lead comes from gate delay. A 30 ps lead at FF costs 120 ps
+       of skew at SS, and at SS it takes 35 to 74 ps of setup from the address paths into the
+       buffer macros, the closest paths of r05.
+     - High
+     - No early macro clock. The macro pins are balanced to the flops' median, and hold at the
+       macro inputs is repaired on the data side, where the write data has over 950 ps of setup
+       slack.
+     - Sign-off slack (setup and hold at SS and FF) and ``make skew`` on the final database of
+       r06.
+   * - C3
+     - The copy 0 and copy 1 buffer macros share a pin channel, and one BUFx24 driving their four
+       25 fF clock pins over 45 um gives 80 ps of slew at TT.
+     - Medium
+     - One buffer a macro at the top of its channel, beside its pins.
+     - Sign-off clocks group (slew at TT) on the final database of r06.
+   * - C4
+     - Equal stage counts do not give equal delay. Stage delays range from 25 to 63 ps at SS and
+       the region taps drive 2 to 16 loads, so the spread over every register is 67 to 106 ps
+       from the choice of sizes alone.
+     - Medium
+     - Sizing balances every tap, mid-tap, sub-tap and leaf against its parent's mean arrival at
+       SS, and a sub-tree still early at the smallest size gets a delay buffer.
+     - The balance passes of the clock tree log, and ``make skew`` on the final database of r06.
+   * - C5
+     - The scan chains are stitched before the tree, so neighbours on a chain hang on different
+       leaves, and 83 hold endpoints fail at FF with the tree (none with ideal clocks), in both
+       modes.
+     - Low
+     - Hold repair after the tree and at global route pads the scan inputs, which have a whole
+       shift period of setup. The chains are not restitched.
+     - Sign-off slack (hold, mode shift) on the final database of r06.
+   * - V1
+     - The final database of r05 had lost the router's patches to the ECO stage's extraction:
+       38,134 routing markers against the router's 14, 5 DRC rules broken, 4 wires missing from
+       the GDS.
+     - High
+     - The ECO's swaps are found on an extracted copy and applied to the database that was never
+       extracted.
+     - Run r05b: sign-off groups routing and DRC, 13 markers, no DRC rule beyond a stock block's.
+   * - V2
+     - The stock tree spread the registers by 193.3 ps at SS, the macros 70 ps or more ahead of
+       the flops, and 10 flop clock pins saw 69.6 ps of slew at TT.
+     - High
+     - The project's own tree (rows C1 to C5).
+     - ``make skew`` and the sign-off clocks group on the final database of r06.
+   * - V3
+     - ``scan_in[3]`` missed hold at a tag entry's scan input by 18.0 ps at SS, and ``scan_in[2]``
+       had lost its input buffer to setup repair.
+     - Medium
+     - Repair removes no buffer after placement, and hold is repaired with the new tree.
+     - Sign-off slack and electrical port_buffers on the final database of r06.
+   * - V4
+     - 8 data pins saw 345 ps of slew at SS against 320 ps.
+     - Medium
+     - See the record of run r06.
+     - Sign-off electrical slew on the final database of r06.
+   * - V5
+     - The wire estimate scaled resistance and capacitance by 1.35, so global route read -61.6 ps
+       where extraction read +8.9 ps.
+     - Medium
+     - Capacitance times 1.25 and the platform's resistance, from r05's extraction by net length
+       and layer (specification, Wire estimate).
+     - The before-and-after table of the record of run r06.
+   * - V6
+     - The logic gathered in the middle, the first detailed-routing pass left 28,403 markers and
+       routing took 4 h 6 min on 8 threads.
+     - Medium
+     - Placement density 0.55, which spreads the logic over the strip.
+     - Stage times of the record of run r06 and the marker count after the first pass.
+   * - V7
+     - The locked cells figure was listed as a miss against the planned size.
+     - Low
+     - It is the size check's ceiling, not the planned size, and the row went.
+     - Sign-off size check.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

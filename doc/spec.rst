@@ -295,24 +295,51 @@ The macros have only a typical timing view, so they get a 10% derate.
 
 The ``clk`` pin is on the west edge at about 15 um, in the cell band under the macro row. At mid
 height it would face a bank, and the banks (from 31 to 73 um) leave no buffer sites over 166 um of
-the west and east ends (design review, R7). The tree builder makes the whole tree from that pin,
-with clock wires estimated on M5. The macro clock pins hang on the same tree and are reached
-through the pin channels.
+the west and east ends (design review, R7). Skew must be at most 80 ps over every register clock
+pin, flops and macros, at SS and FF, and the slew at most 60 ps at every register clock pin at TT.
 
-We use no hand-built trunk. A buffered M5 trunk adds about 0.5 ps per um at SS, so taps at 20 um
-and 345 um would differ by about 165 ps, and the tree builder does not balance across taps
-(design review, R4). Skew must be at most 80 ps over every register.
+The tree is built by the flow's own clock tree step, not by the stock tree builder, and is
+balanced along the strip's length only:
 
-The macro clocks are planned to arrive about 30 ps early at FF. With a flop's clock-to-output
-delay this covers the macros' 50 ps input hold without a delay chain on every pin. At SS the same
-offset grows to about 50 ps, which is charged to every path into a macro in `Timing budgets`_.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Cells and placement
+   * - Trunk
+     - A BUFx16f root beside the pin and two repeaters in the cell band, to the middle of the strip
+       (x = 190 um).
+   * - Spine
+     - Three levels of equal branches (94, 47 and 23.5 um) along the cell band, ending in eight
+       region taps, one for every 47 um of the strip.
+   * - Region tree
+     - Under each tap, upper taps, mid-taps and sub-taps, each a buffer at the centroid of a group
+       of at most 3, 4 and 10 loads, so that no net is longer than about 40 um.
+   * - Leaves
+     - A clock gate beside its flops, or a buffer for at most 12 ungated flops within 15 um. A
+       gate whose flops are farther apart is cloned, one clone a group, on the same enable and
+       test enable.
+   * - Macros
+     - One buffer a macro at the top of its pin channel, beside its clock pins, on the region
+       tap.
+
+Every flop thus sits behind the same number of stages, but the stages differ in load and wire.
+After the tree is placed, sizing balances it at SS: each tap against the median arrival of all
+flops, and each lower buffer or gate against its parent's mean, one size step at a time, until all
+are within 4 ps. A sub-tree that is still early at the smallest size gets a BUFx2 in front of it.
+
+The macro clocks arrive with the flops, not early. A lead built from gate delay is about twice as
+large at SS as at FF, so the 30 ps at FF that would cover the macros' 50 ps input hold costs about
+120 ps of skew at SS and up to 74 ps of setup on the address paths into the buffer macros (design
+review, C2). Hold at the macro inputs is repaired on the data side instead, where the write data
+has over 950 ps of setup slack.
 
 Timing budgets
 --------------
 
 The usable period at SS is 1176 ps less 35 ps of setup uncertainty and about 5% OCV (59 ps), so
-about 1080 ps. A path into a macro also loses the macro clock's early arrival (about 50 ps at SS)
-and the macro's 50 ps setup, which leaves about 980 ps. A path out of a bank starts with the
+about 1080 ps. A path into a macro also loses the macro's 50 ps setup, which leaves about 1030 ps. A path out of a bank starts with the
 macro's 218 ps clock-to-output, 240 ps with the 10% derate.
 
 The estimates below are at SS with LVT cells. Port paths include the delay outside the block,
@@ -329,7 +356,7 @@ um.
    * - S2 read hit: broadcast to 2 x ENTRIES entries, compare, epoch select, encode, buffer
        address setup
      - 550
-     - 980
+     - 1030
    * - S2 coalescing loop: compare, any-match, entry's valid and pending bits (flop setup; the
        entry's clock gate enable waits for no compare)
      - 600
@@ -337,7 +364,7 @@ um.
    * - S2 drain pick: map mux, 3-bit add, mask of eight registered candidates, choice, copy-2
        address setup
      - 820
-     - 980
+     - 1030
    * - S3 bank read: clock-to-output with derate, 8:1 mux across about 250 um
      - 550
      - 1080

@@ -66,15 +66,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # Clock tree
-# The tree builder keeps its own sink clustering. On the placed database of r04, grouping the
-# clock gates by up to eight within 25 um and the flops by up to ten within 25 um, with the
-# levels below the gates balanced, spread the register arrivals by 113.3 ps at SS and 66.0 ps
-# at FF after the tree, against 80.8 ps and 43.6 ps with the defaults.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
+# flow/clock_tree.tcl builds the tree, then repair runs at the slow and the fast corner. Repair
+# removes no buffer, in this stage and at global route, so that every port keeps its buffer: in r05
+# setup repair at global route took the input buffer of scan_in[2] away.
 export HOLD_SLACK_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
 
 # Global route
 export MAX_ROUTING_LAYER = M7

@@ -67,9 +67,13 @@ $(FLOW_LOGS)/3_6_report_place.log: $(FLOW_RESULTS)/3_place.odb flow/report_place
 $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.odb flow/save_image.tcl
 	DMM_IMAGE_STAGE=$* $(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_$* > /dev/null
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
-		$(FLOW_SETTINGS)/Clock_tree.txt
-	$(ORFS) do-cts
+# Clock tree: the project's own structure in place of the stock tree builder
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl $(FLOW_SETTINGS)/Clock_tree.txt
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb $@
+	$(ORFS) run RUN_SCRIPT=flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts > /dev/null \
+		|| { tail -5 $(FLOW_LOGS)/4_1_cts.log; exit 1; }
+	grep "^Clock tree: balance\|^Clock tree:.*buffers" $(FLOW_LOGS)/4_1_cts.log
+	cp $(FLOW_RESULTS)/4_1_cts.odb $@
 
 $(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.tcl
 	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=4_2_report_clock > /dev/null
