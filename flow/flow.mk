@@ -1,6 +1,8 @@
 # Carnallite-DMM physical design, stage by stage through OpenROAD-flow-scripts
 
+# Threads of each stage, pinned, since results repeat exactly only at a fixed count
 FLOW_CORES ?= 8
+ROUTE_CORES ?= 12
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dmm/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dmm/base
@@ -83,7 +85,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Setup ECO: the swaps are found in a session that extracts the routed database and writes none,
 # and applied before the final report to the database that was never extracted

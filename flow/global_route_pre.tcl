@@ -12,3 +12,9 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
+
+# Slew margin of design repair
+# Repair keeps slews 10% under the limit, because the extracted slew ran up to 8% over the estimate:
+# in r05, 8 pins ended over the 320 ps limit at SS, the worst at 345 ps. The flow clears
+# SLEW_MARGIN before this stage, so it is set here.
+set ::env(SLEW_MARGIN) 10
