@@ -31,3 +31,4 @@ include flow/flow.mk
 include flow/views.mk
 include flow/signoff.mk
 include scripts/checks.mk
+include eco/eco.mk

@@ -41,6 +41,65 @@ Pins
 The exact positions and the pin order of each revision are in its LEF. Inside the block, signals
 route on M1 to M7, and M8 and M9 carry the power grid.
 
+Boundary of the ECO revision
+----------------------------
+
+``dmm_eco`` is made from the final database of ``dmm`` by a script, not by a new run of the flow,
+so everything that the chip sees at the boundary is the same except the 130 response pins and the
+two port budgets. The response pins keep their layer (M5), their size, their pitch of 0.384 um and
+their order. Only the bus moves along the south edge, by whole pitches, so each pin stays on the
+track it had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``dmm``
+     - ``dmm_eco``
+   * - Response pins, west to east
+     - x = 73.212 to 122.748 um
+     - x = 254.844 to 304.380 um
+   * - ``stat_*`` pins
+     - West third, east of the responses
+     - Unchanged
+   * - Step bus input delay
+     - 530 ps
+     - 590 ps
+   * - Response output delay
+     - 470 ps
+     - 650 ps
+
+The pin order of the bus is the same in both revisions, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Position
+     - Ports
+     - Note
+   * - 1 to 64
+     - ``resp0_data[0]`` to ``resp0_data[63]``
+     - Ascending bit order
+   * - 65
+     - ``resp0_valid``
+     -
+   * - 66 to 129
+     - ``resp1_data[0]`` to ``resp1_data[63]``
+     - Ascending bit order
+   * - 130
+     - ``resp1_valid``
+     -
+
+In ``dmm_eco`` the bus starts 2 um inside the east third of the core, as it ends 2 um inside the
+west third in ``dmm``, which keeps it as close as the edge allows to the response registers near
+x = 120 um. The response registers, the clock tree, the macros, the outline and every other pin do
+not move. The paths from the registers to the new pins are repeated in the band that the
+floorplan keeps at half density along the south edge, and the read latency stays at 5 clocks.
+The exact positions of each revision are in its pin table and its LEF (``make views`` and
+``make eco-views``).
+
 Port timing
 -----------
 

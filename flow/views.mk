@@ -7,6 +7,7 @@ VIEWS_DESIGN := dmm
 VIEWS_CORNERS := slow typical fast
 VIEWS_DATABASE := $(VIEWS_SOURCE)/6_final.odb
 VIEWS_FUNC_SDC ?= constraints/dmm_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/dmm_shift.sdc
 VIEWS_OPENROAD = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
 	openroad -no_init -no_splash -exit -threads 4
 
@@ -54,10 +55,17 @@ $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.spef $(VIEWS_
 	@test -s $@
 
 # Constraints of both modes, with the reference register of the port budgets named
-$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.sdc: constraints/dmm_%.sdc $(VIEWS_DATABASE) $(VIEWS_SPEF) flow/views_sdc_handoff.tcl
+define VIEWS_HANDOFF_SDC
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	@rm -f $@
-	VIEWS_MODE=$* VIEWS_SDC_FILE=$< $(VIEWS_OPENROAD) flow/views_sdc_handoff.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
-	@grep "^Hand-off SDC" $(VIEWS_LOGS)/sdc_$*.log
+	VIEWS_MODE=$(1) VIEWS_SDC_FILE=$< $(VIEWS_OPENROAD) flow/views_sdc_handoff.tcl > $(VIEWS_LOGS)/sdc_$(1).log 2>&1 \
+		|| { tail -20 $(VIEWS_LOGS)/sdc_$(1).log; rm -f $@; exit 1; }
+	@grep "^Hand-off SDC" $(VIEWS_LOGS)/sdc_$(1).log
 	@if grep -n "/opt\|signoff" $@; then echo "$@ names a path outside the project"; rm -f $@; exit 1; fi
+endef
+
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_func.sdc: $(VIEWS_FUNC_SDC) $(VIEWS_DATABASE) $(VIEWS_SPEF) flow/views_sdc_handoff.tcl
+	$(call VIEWS_HANDOFF_SDC,func)
+
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS_SHIFT_SDC) $(VIEWS_DATABASE) $(VIEWS_SPEF) flow/views_sdc_handoff.tcl
+	$(call VIEWS_HANDOFF_SDC,shift)

@@ -75,3 +75,7 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0
      - 13 in the sign-off read (38,134 in r05's)
      - as r05
+
+The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on. `e01
+<e01-io-eco-trial.rst>`_ tried the ECO's script on r05's routed database up to global routing;
+its detailed routing was stopped, so it has no final database.
