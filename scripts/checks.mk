@@ -61,6 +61,9 @@ scan-shift: $(CELL_MODELS)
 	grep -q "^SCAN PASS" $(CHECKS_WORK)/scan/scan.log
 
 # Clock skew over every register at the slow and the fast corner
+# Mode shift has the same tree and cells, but with scan_en held at 1 by case analysis OpenSTA
+# gives the flops behind clock gates only a falling clock arrival, so the skew is measured in
+# mode func (MODE=shift runs the script in mode shift).
 skew:
 	@mkdir -p $(CHECKS_WORK)/skew
 	for corner in slow fast; do \
@@ -68,7 +71,7 @@ skew:
 		openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl \
 			> $(CHECKS_WORK)/skew/skew_$$corner.log 2>&1; \
 		echo "exit $$?" >> $(CHECKS_WORK)/skew/skew_$$corner.log; \
-		grep -E "clock_skew|pins," $(CHECKS_WORK)/skew/skew_$$corner.log || true; \
+		grep -E "clock_skew|pins,|  x |insertion" $(CHECKS_WORK)/skew/skew_$$corner.log || true; \
 	done
 	grep -q "^PASS clock_skew slow" $(CHECKS_WORK)/skew/skew_slow.log
 	grep -q "^PASS clock_skew fast" $(CHECKS_WORK)/skew/skew_fast.log

@@ -1,6 +1,6 @@
 # Clock arrival at every register clock pin at one corner, and the skew over all of them
 #
-# Run as: CORNER=slow|fast ODB=4_cts.odb [SPEF=6_final.spef] OUT=dir \
+# Run as: CORNER=slow|fast [MODE=func|shift] ODB=4_cts.odb [SPEF=6_final.spef] OUT=dir \
 #         openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl
 # Without a SPEF the wires are estimated from placement with the flow's parasitics.
 # Writes OUT/arrival_CORNER.tsv (register, kind, x and y in um, arrival in ps) and exits with 1
@@ -19,6 +19,7 @@ foreach name {CORNER ODB OUT FLOW_HOME} {
   }
 }
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set odb_file $::env(ODB)
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set out_dir $::env(OUT)
@@ -51,7 +52,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_db $odb_file
 set ::clock_tree_built 1
-read_sdc constraints/dmm_func.sdc
+read_sdc constraints/dmm_$mode.sdc
 set_propagated_clock [all_clocks]
 
 if {$spef_file ne ""} {
@@ -91,8 +92,8 @@ foreach kind {flop macro} {
   set arrivals($kind) {}
   foreach pin $pins($kind) {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      fail "no clock arrival at [get_full_name $pin]"
+    if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
+      fail "no rising clock arrival at [get_full_name $pin]"
     }
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     lappend arrivals($kind) $arrival
@@ -113,9 +114,36 @@ proc spread {values} {
 lassign [spread $arrivals(flop)] flop_min flop_max flop_skew
 lassign [spread $arrivals(macro)] macro_min macro_max macro_skew
 lassign [spread [concat $arrivals(flop) $arrivals(macro)]] all_min all_max all_skew
-puts "clock_skew $corner: parasitics $parasitics"
+puts "clock_skew $corner: mode $mode, parasitics $parasitics"
 puts [format "  flops  %5d pins, arrival %.1f to %.1f ps, skew %.1f ps" [llength $arrivals(flop)] $flop_min $flop_max $flop_skew]
 puts [format "  macros %5d pins, arrival %.1f to %.1f ps, skew %.1f ps" [llength $arrivals(macro)] $macro_min $macro_max $macro_skew]
+
+# Arrival against x, in the eight regions of the clock tree, and the insertion delay
+set core [[ord::get_db_block] getCoreArea]
+set region_width [expr {([$core xMax] - [$core xMin]) / 8.0 / $dbu}]
+set rows [open $out_dir/arrival_$corner.tsv]
+gets $rows
+while {[gets $rows line] >= 0} {
+  lassign [split $line \t] name kind x y arrival
+  set region [expr {min(7, int(($x - [$core xMin] / double($dbu)) / $region_width))}]
+  lappend by_x($kind,$region) $arrival
+}
+close $rows
+for {set region 0} {$region < 8} {incr region} {
+  set text [format "  x %5.1f to %5.1f um:" [expr {[$core xMin] / double($dbu) + $region * $region_width}] \
+    [expr {[$core xMin] / double($dbu) + ($region + 1) * $region_width}]]
+  foreach kind {flop macro} {
+    if {[info exists by_x($kind,$region)]} {
+      set values $by_x($kind,$region)
+      append text [format " %ss %4d at %.1f / %.1f / %.1f ps," $kind [llength $values] [tcl::mathfunc::min {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  puts [string trimright $text ,]
+}
+set all [concat $arrivals(flop) $arrivals(macro)]
+puts [format "  insertion delay %.1f ps (mean over every register)" [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+
 set verdict [expr {$all_skew <= $skew_limit ? "PASS" : "FAIL"}]
 puts [format "%s clock_skew %s: %.1f ps over every register (at most %.0f ps), arrivals in %s" \
   $verdict $corner $all_skew $skew_limit $out_dir/arrival_$corner.tsv]
