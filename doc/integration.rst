@@ -135,7 +135,8 @@ outputs to drive 10 fF.
 
 ``clk`` runs at 850 MHz (``core_clk``) in operation and at 100 MHz (``scan_clk``) in scan shift.
 Skew inside the block is at most 80 ps over every register. The insertion delay from the ``clk``
-pin is given in the run records. ``rst_n`` is asynchronous and is synchronized inside the block,
+pin to the registers is about 449 ps at SS and 288 ps at FF (run r06, mean over every register).
+``rst_n`` is asynchronous and is synchronized inside the block,
 and ``scan_en`` is static in operation.
 
 Reset
@@ -211,7 +212,9 @@ Hand-off views
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints of the modes ``func`` and ``shift``, with the revision's port budgets
+     - Constraints of the modes ``func`` and ``shift``, with the revision's port budgets. Each
+       file stands alone: its port delays count from the clock pin of one named register, the
+       one nearest the block's mean clock arrival, and the clock is propagated
 
 What the chip must keep
 -----------------------

@@ -389,6 +389,19 @@ Placed timing at SS must be within 5% of the period before routing starts, so th
 slack after global placement must be no worse than -59 ps. A larger miss goes back to the
 floorplan or the RTL, because repair after routing is not expected to recover it.
 
+Wire estimate
+-------------
+
+Placement and repair see the wires through an estimate, which must match what sign-off extracts
+from the routes. On the routed database of r05 the extracted resistance of nets of 10 um and more
+was 0.97 to 1.01 times the platform's layer values, and the extracted capacitance 1.15 to 1.2 times
+the estimate from the global routes, with 63% of it coupling. The flow therefore keeps the
+platform's resistance and scales its capacitance by 1.25 on every layer, and by 1.40 for the
+placement estimate, whose Steiner trees are shorter than the routes. On r05's routed database this
+reads +9.5 ps at global route against +8.9 ps extracted. The clock nets, which are less coupled,
+extracted at 1.00 times the platform's capacitance, so the clock estimate before global route uses
+the plain M5 values.
+
 Power grid and IR drop
 ----------------------
 

@@ -2,16 +2,16 @@ name,figure,value
 dmm,bench_drain_clocks,178
 dmm,bench_reads_per_clock,2
 dmm,bench_writes_per_clock,1
-dmm,cell_area_um2,7465.97
+dmm,cell_area_um2,7189.54
 dmm,core_area_um2,27601.7
 dmm,die_area_um2,29561.2
 dmm,excepted_endpoints,4
 dmm,exceptions,6
-dmm,hold_slack_ns,-0.017977
+dmm,hold_slack_ns,0.001926
 dmm,max_delays_ns,0.588
 dmm,period_ns,1.176
-dmm,power_mw,98.5498
-dmm,setup_slack_ns,0.008893
+dmm,power_mw,98.0792
+dmm,setup_slack_ns,0.001881
 dmm,synth_cells,48034
-dmm,timed_endpoints,21092
-dmm,wire_length_um,728700
+dmm,timed_endpoints,21532
+dmm,wire_length_um,749299

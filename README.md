@@ -12,43 +12,41 @@ OpenROAD-flow-scripts.
 
 The block is not signed off. RTL freeze is declared at commit 33407f4 (specification, section
 RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,602 um2), die
-380.16 x 77.76 um (29,561 um2). Run r05 took the frozen RTL through detailed routing and the GDS
-to a whole sign-off run. It meets setup at every corner and mode, the IR-drop limit and the
-placement, equivalence and gate-level checks; every check that still fails stands in
-`signoff/pending` with its figure and cause. The main misses are a few hold paths from the scan
-inputs (-18.0 ps at SS), clock skew (193.3 ps over every register, 80 allowed), clock slew at TT
-at 10 register pins, slew at 8 pins, 14 markers left by detailed routing with two shorts in the
-GDS, and the kit's DRC deck (run r05, `runs/r05-centre-gap.rst`).
+380.16 x 77.76 um (29,561 um2). Run r06 took the frozen RTL through the project's own clock tree,
+detailed routing and the GDS to a whole sign-off run. It meets setup and hold at every corner and
+mode, clock skew and slew, the IR-drop limit, DRC and every electrical, equivalence and
+gate-level check. The one miss is a short that detailed routing left on M3, which stands in
+`signoff/pending` (run r06, `runs/r06-own-clock-tree.rst`).
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
 Figures name the run and the commit of the flow that made them. Sign-off figures come from the
-whole sign-off run on the GDS of r05, of the frozen RTL.
+whole sign-off run on the GDS of r06, of the frozen RTL.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +8.9 ps (sign-off), met in both modes at every corner | r05 (e7139c0) |
-| Placed setup before routing | WNS no worse than -59 ps | -73.4 ps, TNS -0.75 ns, with the wire estimate scaled by 1.35 to the extraction | r05 (e7139c0) |
-| Hold, every mode and corner | no violation | -18.0 ps at SS, -5.0 ps at FF, 1 to 7 endpoints from the scan inputs (sign-off); open | r05 (e7139c0) |
-| Read latency | 6 clocks or fewer | 5 clocks | bench, r05 (e7139c0) |
-| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r05 (e7139c0) |
-| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r05 (e7139c0) |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 57,028 in the final netlist (taps, fillers and ties aside) | r05 (e7139c0) |
-| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 54.0% final | r05 (e7139c0) |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off), met in both modes at every corner | r06 (30d105a) |
+| Placed setup before routing | WNS no worse than -59 ps | -75.0 ps, TNS -12.0 ns, with the wire estimate calibrated to r05's extraction; +0.1 ps after the clock tree's repair | r06 (30d105a) |
+| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | r06 (30d105a) |
+| Read latency | 6 clocks or fewer | 5 clocks | bench, r06 (30d105a) |
+| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r06 (30d105a) |
+| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r06 (30d105a) |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist (taps, fillers and ties aside) | r06 (30d105a) |
+| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | r06 (30d105a) |
 | Core outline | 5:1 strip | 375.84 x 73.44 um (27,602 um2), die 380.16 x 77.76 um (29,561 um2), fixed at RTL freeze | r04 (fb00677) |
-| SLVT share | at most 25% of cells | 1.2% | r05 (e7139c0) |
-| Clock skew over every register | at most 80 ps | 193.3 ps at SS, 114.3 ps at FF (123.2 ps over the flops alone at SS); open | r05 (e7139c0) |
-| Clock slew at register pins | at most 60 ps | 69.6 ps at TT at 10 pins; open | r05 (e7139c0) |
-| Static IR drop | 3% per rail | 2.13% VDD, 1.86% VSS | r05 (e7139c0) |
-| Power at the workload | | 98.5 mW (sign-off estimate) | r05 (e7139c0) |
-| Global route overflow | none | 0 | r05 (e7139c0) |
-| Detailed route | no marker | 14 markers from the router after five passes; the final database lacks the router's patches, and sign-off reads 38,134 markers there; open | r05 (e7139c0) |
-| DRC, LVS | clean | 5 rules broken in 63 of 312 windows, 2 shorts, 4 M2 wires missing from the GDS; open | r05 (e7139c0) |
-| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | r05 (e7139c0) |
-| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r05 (e7139c0) |
-| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | r05 (e7139c0), CI on 33407f4 |
+| SLVT share | at most 25% of cells | 0.3% | r06 (30d105a) |
+| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF (mode func) | r06 (30d105a) |
+| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | r06 (30d105a) |
+| Static IR drop | 3% per rail | 2.12% (sign-off) | r06 (30d105a) |
+| Power at the workload | | 98.1 mW (sign-off estimate) | r06 (30d105a) |
+| Global route overflow | none | 0 | r06 (30d105a) |
+| Detailed route | no marker | 1 short on M3 after five passes in 34.6 min on 12 threads; open | r06 (30d105a) |
+| DRC, LVS | clean | DRC passes; LVS finds the 1 short; open | r06 (30d105a) |
+| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | r06 (30d105a) |
+| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r06 (30d105a) |
+| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | r06 (30d105a), CI on b10c42c |
 
 ## Building and testing
 
