@@ -18,7 +18,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
-.PHONY: synth floorplan place cts global-route route finish flow-ci congestion
+.PHONY: synth floorplan place cts global-route route route-repair finish flow-ci congestion
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -87,12 +87,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair of the routed database's shorts, tried in run r06b and not part of the flow: it left more
+# markers than it removed. It writes 5_4_repair.odb beside the routed database.
+route-repair: $(FLOW_RESULTS)/5_route.odb flow/route_extract.tcl flow/route_repair.tcl
+	rm -f $(FLOW_RESULTS)/5_4_repair.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract > /dev/null
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null
+	grep "^REPAIR" $(FLOW_LOGS)/5_4_repair.log
+	test -f $(FLOW_RESULTS)/5_4_repair.odb
+
 # Setup ECO: the swaps are found in a session that extracts the routed database and writes none,
 # and applied before the final report to the database that was never extracted
 $(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/5_route.odb flow/eco_plan.tcl $(FLOW_SETTINGS)/Finish.txt
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
 	grep "^ECO" $(FLOW_LOGS)/6_0_eco_plan.log
+	test -f $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
 		$(FLOW_SETTINGS)/Finish.txt

@@ -234,4 +234,47 @@ Not checked
   behind clock gates no rising clock arrival, so the script fails there and mode shift was not
   measured.
 - Clock nets are routed on the default rule. A double-spacing rule was planned, but the installed
-  ``create_ndr`` took none of the value forms tried, and it was left out.
+  ``create_ndr`` took none of the value forms tried, so it was left out of this run. Built through
+  the database's own calls (``dbTechNonDefaultRule_create`` and a layer rule for M2 to M7) the rule
+  was accepted on r05's placed database, but it has not been routed.
+
+r06b: repair of the routed database
+-----------------------------------
+
+A repair of the routed database was tried (``make route-repair``, ``flow/route_extract.tcl`` and
+``flow/route_repair.tcl``), and it stays out of the flow. The repair session extracts nothing
+itself: a session of its own writes the SPEF, since extraction drops the router's patches, and the
+repair reads it for each corner.
+The repair destroys the wires of every net at a short in the router's report and routes them
+again. When the router stops at a pin without an access point (DRT-1231), that pin's net is
+routed again too; in every attempt here it stopped once, at the scan-enable pin of
+``u_write_stage.epoch[0].u_tags.entry[3].entry_tag[6]``, and then went on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Attempt on r06's routes
+     - Cells added
+     - Router passes
+     - Markers left
+   * - r06 as routed
+     - none
+     - 5
+     - 1 (a short)
+   * - Hold repair with the flow's 10 ps margin, then the shorted nets
+     - 55 hold buffers
+     - 5
+     - 60
+   * - The 2 shorted nets alone
+     - none
+     - 5
+     - 7
+   * - The 2 shorted nets alone, up to 20 passes
+     - none
+     - 20
+     - 7
+
+Every repair left more markers than the router had, so the flow keeps r06's routes. The hold
+repair was left out of the script in any case: the flow reads -0.9 ps at FF (``step_wr_data[6]``)
+and -0.6 ps at SS (``scan_in[2]``), where sign-off reads +1.9 and +7.0 ps on the same paths.
