@@ -73,6 +73,8 @@ Other targets:
 | `make own-checks` | The project's own checks on the final database |
 | `make own-checks-selftest` | Each own check run on a planted bad input, which it must fail |
 | `make views` | Hand-off views of the final database under `build/views/dmm` |
+| `make route-repair` | The repair of the routed database's shorts tried in run r06b, which is not part of the flow |
+| `make eco`, `make eco-count`, `make signoff-dmm-eco` | The I/O ECO revision from the base's final database, its instance count against 2% and its sign-off (a draft, tried only to global routing in run e01) |
 | `make signoff` | The flow to GDS, the views, the whole sign-off run and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
