@@ -77,11 +77,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 
 # Detailed route
-# Detailed routing stops after its fifth pass (iterations 0 to 4), with no antenna repair after
-# it. In r05 the passes took 51, 81, 73, 36 and 6 minutes on 8 threads and left 28,403, 6,940,
-# 5,774, 291 and 24 markers, and the final check counted 14. The first three passes reroute the
-# whole block, and the later ones only the markers.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing stops after its tenth pass (iterations 0 to 9), with no antenna repair after
+# it. The first three passes reroute the whole block, and the later ones only the markers. In r06
+# five passes took 34.6 minutes on 12 threads and left one short; a repair that rerouted the two
+# shorted nets on the routed database left 7 markers, even with 20 passes.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finish
