@@ -129,7 +129,7 @@ covers it.
      - High
      - A gate whose flops do not fit one leaf group (12 flops within 15 um) is cloned, one clone
        a group, on the same enable and test enable (specification, Clock tree).
-     - Sign-off clocks group (slew at TT) and ``make skew`` on the final database of r06.
+     - Sign-off clocks group (slew at TT) and ``make skew`` on the final database of r07.
    * - C2
      - A macro clock built one stage ahead of the flops leads them by 14 to 20 ps at FF but by 31
        to 44 ps at SS, because the lead comes from gate delay. A 30 ps lead at FF costs 120 ps
@@ -140,13 +140,13 @@ covers it.
        macro inputs is repaired on the data side, where the write data has over 950 ps of setup
        slack.
      - Sign-off slack (setup and hold at SS and FF) and ``make skew`` on the final database of
-       r06.
+       r07.
    * - C3
      - The copy 0 and copy 1 buffer macros share a pin channel, and one BUFx24 driving their four
        25 fF clock pins over 45 um gives 80 ps of slew at TT.
      - Medium
      - One buffer a macro at the top of its channel, beside its pins.
-     - Sign-off clocks group (slew at TT) on the final database of r06.
+     - Sign-off clocks group (slew at TT) on the final database of r07.
    * - C4
      - Equal stage counts do not give equal delay. Stage delays range from 25 to 63 ps at SS and
        the region taps drive 2 to 16 loads, so the spread over every register is 67 to 106 ps
@@ -154,7 +154,7 @@ covers it.
      - Medium
      - Sizing balances every tap, mid-tap, sub-tap and leaf against its parent's mean arrival at
        SS, and a sub-tree still early at the smallest size gets a delay buffer.
-     - The balance passes of the clock tree log, and ``make skew`` on the final database of r06.
+     - The balance passes of the clock tree log, and ``make skew`` on the final database of r07.
    * - C5
      - The scan chains are stitched before the tree, so neighbours on a chain hang on different
        leaves, and 83 hold endpoints fail at FF with the tree (none with ideal clocks), in both
@@ -162,7 +162,7 @@ covers it.
      - Low
      - Hold repair after the tree and at global route pads the scan inputs, which have a whole
        shift period of setup. The chains are not restitched.
-     - Sign-off slack (hold, mode shift) on the final database of r06.
+     - Sign-off slack (hold, mode shift) on the final database of r07.
    * - V1
      - The final database of r05 had lost the router's patches to the ECO stage's extraction:
        38,134 routing markers against the router's 14, 5 DRC rules broken, 4 wires missing from
@@ -176,18 +176,20 @@ covers it.
        the flops, and 10 flop clock pins saw 69.6 ps of slew at TT.
      - High
      - The project's own tree (rows C1 to C5).
-     - ``make skew`` and the sign-off clocks group on the final database of r06.
+     - ``make skew`` and the sign-off clocks group on the final database of r07.
    * - V3
      - ``scan_in[3]`` missed hold at a tag entry's scan input by 18.0 ps at SS, and ``scan_in[2]``
        had lost its input buffer to setup repair.
      - Medium
      - Repair removes no buffer after placement, and hold is repaired with the new tree.
-     - Sign-off slack and electrical port_buffers on the final database of r06.
+     - Sign-off slack and electrical port_buffers on the final database of r07.
    * - V4
-     - 8 data pins saw 345 ps of slew at SS against 320 ps.
+     - 8 data pins saw 345 ps of slew at SS against 320 ps. All were far loads of one net, a BUFx6f
+       driving 32 XOR inputs of the tag compares over 100 um, which the estimate kept under the
+       limit.
      - Medium
-     - See the record of run r06.
-     - Sign-off electrical slew on the final database of r06.
+     - Design repair at global route keeps slews 10% under the limit.
+     - Sign-off electrical slew on the final database of r07.
    * - V5
      - The wire estimate scaled resistance and capacitance by 1.35, so global route read -61.6 ps
        where extraction read +8.9 ps.

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run (r06), written by ``make signoff
-SIGNOFF_FLAGS=--record``, ``dmm_final.png`` is the routed layout of r06 and ``dmm_clock_r06.png`` its clock tree. Slack is at the slow
+the main figures of the last whole sign-off run (r07), written by ``make signoff
+SIGNOFF_FLAGS=--record``, ``dmm_final.png`` is the routed layout of r07 and ``dmm_clock_r06.png`` the clock tree of r06 and r07. Slack is at the slow
 corner (setup) and the fast corner (hold) in mode ``func``, from the flow's own reports unless the
 record says that a sign-off run gave it. Overflow is the global router's total. DRC is the
 detailed router's final count. Area is the standard-cell area without macros, taps or fill.
@@ -84,6 +84,15 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0
      - 1 after five passes (a short)
      - 6,972 after placement
+   * - `r07 <r07-ten-route-passes.rst>`_
+     - 5f4c96c
+     - r06 routed again with up to ten passes, whole sign-off run: SIGNOFF PASS
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - +1.9 at FF (sign-off)
+     - 0
+     - 0 after eight passes
+     - as r06
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on. `e01
 <e01-io-eco-trial.rst>`_ tried the ECO's script on r05's routed database up to global routing;

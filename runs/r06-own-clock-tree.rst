@@ -3,8 +3,8 @@ r06: the project's clock tree, the recalibrated wire estimate, a wider placement
 
 The fourth run of the frozen RTL (commit 33407f4), on the synthesized netlist of r04 and r05, with
 the flow of commit 30d105a. It decided the clock structure, the wire estimate, the placement
-density and the thread count of detailed routing. Run r06b then added the repair stage of the
-routed database (see the end).
+density and the thread count of detailed routing. Run r06b tried repairs of the routed database
+(see the end), and run r07 routed r06's global route again with more passes.
 
 Cause
 -----
@@ -146,8 +146,7 @@ Detailed routing took 34.6 minutes on 12 threads, against 4 h 6 min on 8 threads
 
 Stage times of the flow, for a clean ``make signoff``: synthesis 4 min (CI's run), floorplan
 3.5, placement 13, clock tree 12.5, global route 8.5, detailed route 34.6, finish 7, then the
-sign-off steps side by side in about 21 min (the DRC deck the longest). That is about 1 h 45 min,
-plus the repair stage of r06b.
+sign-off steps side by side in about 21 min (the DRC deck the longest). That is about 1 h 45 min.
 
 Sign-off
 --------

@@ -14,4 +14,4 @@ dmm,power_mw,98.0792
 dmm,setup_slack_ns,0.001881
 dmm,synth_cells,48034
 dmm,timed_endpoints,21532
-dmm,wire_length_um,749299
+dmm,wire_length_um,749298

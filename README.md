@@ -10,43 +10,43 @@ OpenROAD-flow-scripts.
 
 ![Routed block](runs/dmm_final.png)
 
-The block is not signed off. RTL freeze is declared at commit 33407f4 (specification, section
-RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,602 um2), die
-380.16 x 77.76 um (29,561 um2). Run r06 took the frozen RTL through the project's own clock tree,
-detailed routing and the GDS to a whole sign-off run. It meets setup and hold at every corner and
-mode, clock skew and slew, the IR-drop limit, DRC and every electrical, equivalence and
-gate-level check. The one miss is a short that detailed routing left on M3, which stands in
-`signoff/pending` (run r06, `runs/r06-own-clock-tree.rst`).
+The block is signed off: `make signoff` ends in SIGNOFF PASS for `dmm` with every own check
+passing (run r07, `runs/r07-ten-route-passes.rst`). RTL freeze is declared at commit 33407f4
+(specification, section RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um
+(27,602 um2), die 380.16 x 77.76 um (29,561 um2). The frozen RTL goes through the project's own
+clock tree (run r06) and detailed routing with up to ten passes (run r07) to the GDS. Setup and
+hold are met at every corner and mode with 1.9 ps to spare, and the skew over every register is
+76.6 ps at SS against 80. The I/O ECO revision is a draft that has not been routed (run e01).
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
 Figures name the run and the commit of the flow that made them. Sign-off figures come from the
-whole sign-off run on the GDS of r06, of the frozen RTL.
+whole sign-off run on the GDS of r07, of the frozen RTL.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off), met in both modes at every corner | r06 (30d105a) |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off), met in both modes at every corner | r07 (5f4c96c) |
 | Placed setup before routing | WNS no worse than -59 ps | -75.0 ps, TNS -12.0 ns, with the wire estimate calibrated to r05's extraction; +0.1 ps after the clock tree's repair | r06 (30d105a) |
-| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | r06 (30d105a) |
-| Read latency | 6 clocks or fewer | 5 clocks | bench, r06 (30d105a) |
-| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r06 (30d105a) |
-| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r06 (30d105a) |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist (taps, fillers and ties aside) | r06 (30d105a) |
-| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | r06 (30d105a) |
+| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | r07 (5f4c96c) |
+| Read latency | 6 clocks or fewer | 5 clocks | bench, r07 (5f4c96c) |
+| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r07 (5f4c96c) |
+| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r07 (5f4c96c) |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist (taps, fillers and ties aside) | r07 (5f4c96c) |
+| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | r07 (5f4c96c) |
 | Core outline | 5:1 strip | 375.84 x 73.44 um (27,602 um2), die 380.16 x 77.76 um (29,561 um2), fixed at RTL freeze | r04 (fb00677) |
-| SLVT share | at most 25% of cells | 0.3% | r06 (30d105a) |
-| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF (mode func) | r06 (30d105a) |
-| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | r06 (30d105a) |
-| Static IR drop | 3% per rail | 2.12% (sign-off) | r06 (30d105a) |
-| Power at the workload | | 98.1 mW (sign-off estimate) | r06 (30d105a) |
-| Global route overflow | none | 0 | r06 (30d105a) |
-| Detailed route | no marker | 1 short on M3 after five passes in 34.6 min on 12 threads; open | r06 (30d105a) |
-| DRC, LVS | clean | DRC passes; LVS finds the 1 short; open | r06 (30d105a) |
-| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | r06 (30d105a) |
-| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r06 (30d105a) |
-| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | r06 (30d105a), CI on b10c42c |
+| SLVT share | at most 25% of cells | 0.3% | r07 (5f4c96c) |
+| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF (mode func) | r07 (5f4c96c) |
+| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | r07 (5f4c96c) |
+| Static IR drop | 3% per rail | 2.12% (sign-off) | r07 (5f4c96c) |
+| Power at the workload | | 98.1 mW (sign-off estimate) | r07 (5f4c96c) |
+| Global route overflow | none | 0 | r07 (5f4c96c) |
+| Detailed route | no marker | none after eight passes in 35.9 min on 12 threads | r07 (5f4c96c) |
+| DRC, LVS | clean | both pass (sign-off) | r07 (5f4c96c) |
+| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | r07 (5f4c96c) |
+| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r07 (5f4c96c) |
+| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | r07 (5f4c96c), CI on 01f8cf0 |
 
 ## Building and testing
 
