@@ -96,4 +96,6 @@ detailed router's final count. Area is the standard-cell area without macros, ta
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on. `e01
 <e01-io-eco-trial.rst>`_ tried the ECO's script on r05's routed database up to global routing;
-its detailed routing was stopped, so it has no final database.
+its detailed routing was stopped, so it has no final database. `e02 <e02-io-eco-on-r07.rst>`_ ran
+it on r07's signed-off base: the responses read -160.0 ps at global route, and detailed routing
+stopped at a pin without an access point.
