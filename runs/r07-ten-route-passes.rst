@@ -48,10 +48,23 @@ Every other figure is r06's: setup +1.9 ps and hold +1.9 ps (FF) and +7.0 ps (SS
 clock slew 41.7 ps at TT, IR drop 2.12%, power 98.1 mW, SLVT 0.3% of 53,858 cells, and ``make
 skew`` 76.6 ps at SS and 53.3 ps at FF over every register.
 
+Clean rebuild
+-------------
+
+The database above was built stage by stage (synthesis of r04, floorplan to global route of r06,
+detailed routing and finish of r07). A clean ``make signoff`` on a fresh clone of commit 3850e64
+then rebuilt everything from the committed files in 1 h 47 min (13:59 to 15:46 on this machine,
+with the I/O ECO trial e02 running beside it for part of the time). Its placement and clock-tree
+reports equal r06's, its global-route database has the same checksum, detailed routing again
+left no marker after the eighth pass, and it ended in::
+
+    SIGNOFF PASS dmm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    10 passed, 0 failed
+
+with the record check passing (18 of 18 figures within 2% of runs/signoff.csv). The lock check was
+not applicable there, because the clone stands outside the project's folder.
+
 Not checked
 -----------
 
-The database was built stage by stage with the committed scripts and thread counts: synthesis of
-r04, floorplan to global route of r06, detailed routing and finish of r07. It was not made in one
-clean ``make signoff``. The stage times add up to about 1 h 50 min (r06's record, with this run's
-37.4 minutes of detailed routing). The skew has 3.4 ps left of its 80 at SS, and setup 1.9 ps.
+The skew has 3.4 ps left of its 80 at SS, and setup 1.9 ps.
