@@ -6,8 +6,9 @@ a concrete case, worked through step by step, in which the plan fails, and the p
 before design began. Rows R1 to R7 are from the review of the architecture, rows S1 to S3 from
 a second review of the plan, which found gaps in the ordering rules, and rows M1 to M3 from the
 model checking of the pipeline. Rows C1 to C5 are from the review of the clock structure that
-replaced the stock tree after run r05, and rows V1 to V7 from the review of r05's sign-off
-results. Each fix now stands in the
+replaced the stock tree after run r05, rows V1 to V7 from the review of r05's sign-off
+results, and rows E1 to E7 from the review of the plan of the I/O ECO, on the base revision of
+run r07. Each fix now stands in the
 interface document or the specification. The last column names the testbench case or the run that
 covers it.
 
@@ -208,6 +209,65 @@ covers it.
      - Low
      - It is the size check's ceiling, not the planned size, and the row went.
      - Sign-off size check.
+   * - E1
+     - Repeaters of BUFx4 every 50 um, after the register's INVx1, cost about 78 ps a stage on M4,
+       so the 376 ps left after clock-to-output covers only about 240 um. At 305 um (a register at
+       x = 51 um, y = 63 um, to the pin at x = 304.4 um) the path misses by 138 ps. The first
+       trial read -91.0 ps after placement.
+     - High
+     - The inverter and any buffer between the register and the long net move next to the
+       register, and the cell that drives the long net takes INVx6 or BUFx6f. BUFx12f repeaters
+       every 80 um follow it.
+     - Response slack after placement, global route and extraction in the record of run e03.
+   * - E2
+     - The budget closes on M4 or M6 only. On M2 the same repeaters leave about 0 ps at 305 um,
+       and nothing in the plan keeps the long nets off M2 and M3.
+     - High
+     - The global router assigns layers by resistance to the most critical nets, and the response
+       budget is tightened while it runs so that the response nets are the most critical. Setting
+       M4 as the lowest layer for an incremental route (run e03) misled the estimate and left
+       detailed routing stalled.
+     - Response slack at global route and extracted in the record of run e06.
+   * - E3
+     - The trial's segments carried 31 to 33 fF, about 130 um of wire for a spacing of 50 um,
+       because the spacing was counted along the band and the inverter stayed near the old pin,
+       up to 60 um below its register.
+     - Medium
+     - Repeaters are spaced along the whole path from the register's driver to the port buffer,
+       and the driver stands next to the register. Each net runs east at its register's height
+       and then down to its pin, so that the nets do not gather in the lowest rows.
+     - Segment loads in the worst response path of run e06.
+   * - E4
+     - Detailed routing on the routed base can stop at a pin without an access point, and a
+       router pass over the whole block can move clock wires, which would change the tree's
+       arrivals.
+     - Medium
+     - Changed cells are legalized with the flow's padding and all others locked. The router is
+       run again after destroying the wires of the net at such a pin. The detailed router keeps
+       the wires that it finds, and the changed nets alone stalled it (runs e03 to e05), so every
+       signal net is routed again while the clock nets keep their wires. The skew check runs on
+       the ECO database too.
+     - The record of run e06 and ``make eco-skew``.
+   * - E5
+     - The [frozen] table keeps no macro and, with the response pins excepted and the pin order
+       not kept, a script that sorted the bus by name would pass.
+     - Medium
+     - The ECO's own check fails on any moved macro, on any other pin that changed, and unless
+       all 130 response pins moved by one offset on their own layer and size, in their order.
+     - ``make eco-count`` and its self-test, which swaps two response pins.
+   * - E6
+     - 130 port buffers 0.378 um wide under pins 0.384 um apart leave no room for a tap or a
+       larger buffer in one row.
+     - Low
+     - The port buffers stay BUFx4 and take the three lowest rows in turn under their pins.
+     - Legal placement after the ECO in run e06.
+   * - E7
+     - Fill is removed and placed again over the whole die, so a count over every instance sees
+       all 113,018 physical-only cells as changed.
+     - Low
+     - The count covers cells with signal pins only (53,872 in the base), and fill is counted
+       apart.
+     - ``make eco-count``.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

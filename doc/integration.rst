@@ -93,12 +93,11 @@ The pin order of the bus is the same in both revisions, from west to east:
      -
 
 In ``dmm_eco`` the bus starts 2 um inside the east third of the core, as it ends 2 um inside the
-west third in ``dmm``, which keeps it as close as the edge allows to the response registers near
-x = 120 um. The response registers, the clock tree, the macros, the outline and every other pin do
-not move. The paths from the registers to the new pins are repeated in the band that the
-floorplan keeps at half density along the south edge, and the read latency stays at 5 clocks.
-The exact positions of each revision are in its pin table and its LEF (``make views`` and
-``make eco-views``).
+west third in ``dmm``. The response registers, the clock tree, the macros, the outline and every
+other pin do not move, and the read latency stays at 5 clocks. Each response net gets its driver
+next to its register, strong repeaters about every 80 um and its port buffer under the new pin,
+and runs east at its register's height before it turns down to the pin. The exact positions of
+each revision are in its pin table and its LEF (``make views`` and ``make views-eco``).
 
 Port timing
 -----------
@@ -193,28 +192,42 @@ shifted in. The length and parity of each chain are given in the run records.
 Hand-off views
 --------------
 
-``make views`` builds the following for both revisions from the routed database.
+``make views`` builds the following for the base revision under ``build/views/dmm``, and
+``make views-eco`` the same for the ECO revision under ``build/views/dmm_eco``, each from its own
+routed database. The cell is named ``dmm`` in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 26 74
 
    * - View
      - Content
-   * - GDS
+   * - ``dmm.gds``
      - Layout of the block
-   * - LEF
+   * - ``dmm.lef``
      - Abstract with outline, pins and obstructions
-   * - Liberty
-     - Timing model of the block (an estimate, see `Power`_)
-   * - Netlist
+   * - ``dmm_func_slow.lib`` and the like
+     - Timing model of the block for each mode (``func``, ``shift``) at SS, TT and FF, each
+       written in a session of its own corner. The mode ``shift`` models are written with
+       ``scan_en`` free, since OpenSTA passes no clock through a clock gate whose SE pin is held
+       at 1, so they carry the functional paths too, timed at the scan clock. All of them rest on
+       the typical-only SRAM views (see `Power`_).
+   * - ``dmm.v``
      - Verilog netlist of the routed block, with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
+   * - ``dmm_slow.spef`` and the like
+     - Extracted parasitics of the routed block at SS, TT and FF
+   * - ``dmm_func.sdc``, ``dmm_shift.sdc``
      - Constraints of the modes ``func`` and ``shift``, with the revision's port budgets. Each
        file stands alone: its port delays count from the clock pin of one named register, the
        one nearest the block's mean clock arrival, and the clock is propagated
+   * - ``dmm_pins.txt``
+     - Pin order of the revision (name, direction, edge, layer and position), written from its
+       database by ``flow/views_layout.tcl``
+   * - ``dmm_sram_power.txt``
+     - The SRAM power assumed for the IR analysis: 3.0 mW a bank and 1.5 mW a buffer macro, both
+       estimates
+
+The routed databases and the GDS are build products and are not kept in the repository.
 
 What the chip must keep
 -----------------------

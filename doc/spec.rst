@@ -255,11 +255,24 @@ strip. The tag arrays fill the band under the macro row around the centre, each 
 nearer its own three buffer macros. The bank macros are 42 um tall, so the band under them is
 about 31 um high.
 
-The response registers sit on the south edge near the east end of its west third (at about
-x = 120 um). From there the base pins are close, and the ECO's pins in the east third are about
-125 to 245 um away. A band along the south edge is kept below full density for the ECO's repeaters. The
-ECO may add or move at most 2% of the instances, about 560 at the review's size estimate, which
-leaves room for about four repeaters on each of the 130 response nets.
+The response registers sit near the west third of the south edge, between x = 51 and 132 um and
+up to 63 um above the edge in the base's final database (run r07). From there the base pins are
+close, and the ECO's pins in the east third are 125 to 253 um away along the edge. A band along the
+south edge is kept below full density for the ECO's port buffers.
+
+The ECO may add, remove, resize or move at most 2% of the base's instances. The base's final
+database holds 53,858 standard cells with signal pins and 14 macros, 53,872 instances in all
+(taps, fill and decaps aside, since fill is placed again around every change), so the limit is
+1,077. The response path then has 1176 - 650 - 35 = 491 ps from the mean clock arrival to the pin,
+of which about 115 ps go to the register's clock-to-output and its inverter. The rest must carry
+up to 310 um of wire. Each response net gets its driver next to its register, a strong buffer about
+every 80 um and its port buffer under the new pin, and runs east at its register's height before
+it turns down to the pin. That changes 546 instances, about 4 a net. The long nets must be routed
+on M4 and above, since on M2 and M3 the same repeaters leave no margin (design review, E1 and E2),
+so the global router assigns layers by resistance for the most critical nets, and the response
+nets are made the most critical while it runs. The detailed router keeps the wires that it finds,
+and the changed nets alone found no room among the base's wires, so every signal net is routed
+again and only the clock nets keep their wires.
 
 .. list-table::
    :header-rows: 1

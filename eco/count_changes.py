@@ -1,12 +1,14 @@
-# Carnallite-DMM I/O ECO: changed instances against the 2% limit
+# Carnallite-DMM I/O ECO: changed instances against the 2% limit, and the boundary
 #
 # Run as: openroad -python -no_init -exit eco/count_changes.py BASE.odb ECO.odb
 
+import os
 import sys
 
 import odb
 
 LIMIT = 0.02
+MOVED_PORTS = "resp"
 
 
 def physical(master):
@@ -14,28 +16,48 @@ def physical(master):
     return all(mterm.getSigType() in ("POWER", "GROUND") for mterm in master.getMTerms())
 
 
-def instances(path):
+def load(path):
+    if not os.path.isfile(path):
+        print(f"FAIL eco_cells: no database {path}")
+        sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
-    block = db.getChip().getBlock()
+    return db.getChip().getBlock()
+
+
+def instances(block):
     found = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if physical(master):
             continue
-        found[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient())
+        found[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient(), master.isBlock())
     return found
 
 
-base_path, eco_path = sys.argv[1:3]
-base = instances(base_path)
-eco = instances(eco_path)
+def pins(block):
+    found = {}
+    for bterm in block.getBTerms():
+        shapes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                shapes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        found[bterm.getName()] = sorted(shapes)
+    return found
 
+
+base_block = load(sys.argv[1])
+eco_block = load(sys.argv[2])
+failed = False
+
+# Instances
+base = instances(base_block)
+eco = instances(eco_block)
 added = sorted(set(eco) - set(base))
 removed = sorted(set(base) - set(eco))
 kept = set(base) & set(eco)
 resized = sorted(name for name in kept if base[name][0] != eco[name][0])
-moved = sorted(name for name in kept if base[name][1:] != eco[name][1:])
+moved = sorted(name for name in kept if base[name][1:3] != eco[name][1:3])
 changed = set(added) | set(removed) | set(resized) | set(moved)
 allowed = int(LIMIT * len(base))
 
@@ -47,5 +69,54 @@ print(f"eco_cells_base {len(base)}")
 print(f"eco_cells_changed {len(changed)} of {allowed} allowed ({100.0 * len(changed) / len(base):.2f}%)")
 if len(changed) > allowed:
     print(f"FAIL eco_cells: {len(changed)} instances added, removed, resized or moved, over 2% of {len(base)}")
-    sys.exit(1)
-print(f"PASS eco_cells: {len(changed)} instances changed, within 2% of {len(base)}")
+    failed = True
+else:
+    print(f"PASS eco_cells: {len(changed)} instances changed, within 2% of {len(base)}")
+
+# Macros
+macros_changed = sorted(name for name in changed if name in base and base[name][3])
+if macros_changed:
+    print(f"FAIL eco_macros: {len(macros_changed)} macros moved or changed, such as {macros_changed[0]}")
+    failed = True
+else:
+    print(f"PASS eco_macros: {sum(1 for item in base.values() if item[3])} macros unchanged")
+
+# Pins
+# The response pins keep their layer, size and order and move along the edge by one common offset.
+# Every other pin keeps its shapes.
+base_pins = pins(base_block)
+eco_pins = pins(eco_block)
+if set(base_pins) != set(eco_pins):
+    print(f"FAIL eco_pins: the port lists differ ({sorted(set(base_pins) ^ set(eco_pins))[:3]})")
+    failed = True
+else:
+    others = sorted(name for name in base_pins if not name.startswith(MOVED_PORTS) and base_pins[name] != eco_pins[name])
+    offsets = set()
+    for name in base_pins:
+        if not name.startswith(MOVED_PORTS):
+            continue
+        before, after = base_pins[name], eco_pins[name]
+        if len(before) != 1 or len(after) != 1:
+            offsets.add(None)
+            continue
+        layer, x0, y0, x1, y1 = before[0]
+        new_layer, new_x0, new_y0, new_x1, new_y1 = after[0]
+        if new_layer != layer or new_x1 - new_x0 != x1 - x0 or new_y0 != y0 or new_y1 != y1:
+            offsets.add(None)
+        else:
+            offsets.add(new_x0 - x0)
+    moved_pins = [name for name in base_pins if name.startswith(MOVED_PORTS)]
+    order_before = sorted(moved_pins, key=lambda name: base_pins[name][0][1])
+    order_after = sorted(moved_pins, key=lambda name: eco_pins[name][0][1])
+    print(f"eco_pins_other_changed {len(others)}")
+    print(f"eco_pins_moved {len(moved_pins)} offsets_um {sorted(offset / 1000.0 for offset in offsets if offset is not None)}")
+    if others:
+        print(f"FAIL eco_pins: {len(others)} pins outside the response bus changed, such as {others[0]}")
+        failed = True
+    elif len(offsets) != 1 or None in offsets or order_before != order_after:
+        print("FAIL eco_pins: the response pins did not move by one offset on their own layer and size, in their order")
+        failed = True
+    else:
+        print(f"PASS eco_pins: {len(moved_pins)} response pins moved by {offsets.pop() / 1000.0:.3f} um in their order, every other pin unchanged")
+
+sys.exit(1 if failed else 0)

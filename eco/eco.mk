@@ -3,40 +3,61 @@
 ECO_WORK := build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/dmm/eco
 ECO_LOGS := $(ECO_WORK)/logs/asap7/dmm/eco
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/dmm/eco
 ECO_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_FUNC_SDC := constraints/dmm_eco_func.sdc
 ECO_SIGNOFF_OUT := build/signoff/dmm_eco
 ECO_SELFTEST := build/checks/selftest/eco-count
 
-# The base's settings, in a work folder of its own. The final report runs the port report in
-# place of the base's setup ECO, whose list of swaps belongs to the base database.
+# The base's settings, in a work folder of its own. The final report also reports the ports.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	PRE_FINAL_REPORT_TCL= POST_FINAL_REPORT_TCL=eco/report_ports.tcl
+	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	POST_FINAL_REPORT_TCL=eco/report_ports.tcl
 
-.PHONY: eco eco-count eco-count-selftest eco-views signoff-dmm-eco
+.PHONY: eco eco-count eco-count-selftest eco-skew eco-views views-eco signoff-dmm-eco
 
-eco: $(ECO_RESULTS)/6_final.odb eco-count
+# The steps after the ECO's database read it as it stands and fail if it is missing, so that make
+# signoff does not build it a second time after a failure.
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
+	$(MAKE) --no-print-directory eco-count
 
-# Pins, repeaters and incremental routing
+# In make signoff the ECO is built after the base, and checked beside it
+signoff-flow: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
+SIGNOFF_STEPS += eco-views signoff-dmm-eco eco-count eco-count-selftest eco-skew
+
+# Pins, drivers, repeaters and routing
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/global_route_pre.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE=$(abspath $(ECO_BASE)) ECO_SDC=$(ECO_FUNC_SDC) \
 		$(ECO_ORFS) run RUN_SCRIPT=eco/io_eco.tcl RUN_LOG_NAME_STEM=6_0_io_eco > /dev/null
 	grep "^ECO" $(ECO_LOGS)/6_0_io_eco.log
 
+# Setup ECO, as in the base flow: the swaps are found on an extracted copy of the routed database
+# and applied before the final report (flow/eco_plan.tcl and flow/eco.tcl)
+$(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb flow/eco_plan.tcl
+	ln -sf 6_1_fill.odb $(ECO_RESULTS)/5_route.odb
+	ln -sf 6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
+	grep "^ECO" $(ECO_LOGS)/6_0_eco_plan.log
+
 # Final database, netlist, parasitics and GDS
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb eco/report_ports.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
+		eco/report_ports.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	grep "^ECO" $(ECO_LOGS)/6_report.log
 
+# Layout picture, as for the base
+$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/save_image.tcl
+	DMM_IMAGE_STAGE=6_final $(ECO_ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_6_final > /dev/null
+
 # Instances added, removed, resized or moved, at most 2% of the base's
-eco-count: $(ECO_RESULTS)/6_final.odb
+eco-count:
 	openroad -python -no_init -no_splash -exit eco/count_changes.py $(ECO_BASE) $(ECO_RESULTS)/6_final.odb
 
-# The count on a copy of the ECO database with 3% of the logic cells moved by one site
-eco-count-selftest: $(ECO_RESULTS)/6_final.odb
+# The checks on a copy of the ECO database with 3% of the logic cells moved by one site and two
+# response pins swapped
+eco-count-selftest:
 	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
 	ODB=$(ECO_RESULTS)/6_final.odb BAD_ODB=$(ECO_SELFTEST)/moved.odb \
 		openroad -no_init -no_splash -exit eco/move_cells.tcl > $(ECO_SELFTEST)/bad_input.log 2>&1
@@ -44,12 +65,20 @@ eco-count-selftest: $(ECO_RESULTS)/6_final.odb
 			> $(ECO_SELFTEST)/check.log 2>&1; then \
 		echo "FAIL selftest eco-count: passed on a database with 3% of the logic cells moved"; exit 1; \
 	elif ! grep -Eq "^FAIL eco_cells: [0-9]+ instances" $(ECO_SELFTEST)/check.log; then \
-		echo "FAIL selftest eco-count: failed without the expected message, see $(ECO_SELFTEST)/check.log"; exit 1; \
+		echo "FAIL selftest eco-count: no instance count failure, see $(ECO_SELFTEST)/check.log"; exit 1; \
+	elif ! grep -q "^FAIL eco_pins: the response pins" $(ECO_SELFTEST)/check.log; then \
+		echo "FAIL selftest eco-count: no pin order failure, see $(ECO_SELFTEST)/check.log"; exit 1; \
 	else \
-		echo "PASS selftest eco-count: failed on a database with 3% of the logic cells moved as expected"; \
+		echo "PASS selftest eco-count: failed on the moved cells and on the swapped pins as expected"; \
 	fi
 
+# Clock skew on the ECO database, whose clock nets kept their wires while every signal net was
+# routed again
+eco-skew:
+	$(MAKE) --no-print-directory skew SKEW_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_WORK=build/checks/eco
+
 # Hand-off views of the ECO revision, from its final database as it stands
+views-eco: eco-views
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_OUT=build/views/dmm_eco \
 		VIEWS_DATABASE=$(abspath $(ECO_RESULTS)/6_final.odb) VIEWS_FUNC_SDC=$(ECO_FUNC_SDC)

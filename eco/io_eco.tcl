@@ -16,8 +16,8 @@ set core [$block getCoreArea]
 
 proc response_slack {label} {
   set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_ports resp*]] 0]
-  puts [format "ECO %s response_slack_ps %.1f setup_wns_ps %.1f" $label \
-    [get_property $path slack] [worst_slack -max]]
+  puts [format "ECO %s response_slack_ps %.1f setup_wns_ps %.1f hold_wns_fast_ps %.1f" $label \
+    [get_property $path slack] [worst_slack -max] [worst_slack -corner fast -min]]
 }
 
 estimate_parasitics -placement
@@ -65,12 +65,8 @@ if {$last_x > [$core xMax]} {
 puts [format "ECO pins %d on %s from x %.3f to %.3f um, pitch %.3f um" [llength $ports] $layer \
   [expr {($first_x + $shift) / double($dbu)}] [expr {$last_x / double($dbu)}] [expr {$pitch / double($dbu)}]]
 
-# Routing state for the incremental global route
-source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Fill comes out before any cell moves
 remove_fillers
-global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # Pins
 foreach port $ports {
@@ -82,20 +78,17 @@ foreach port $ports {
 }
 
 # Port buffers to the new pins
-# Each port is driven by the flow's output buffer, which moves onto the lowest row under its pin.
-# Its input net then spans the strip from the response register and gets repeaters.
-set lowest_row ""
-foreach row [$block getRows] {
-  if {$lowest_row eq "" || [lindex [$row getOrigin] 1] < [lindex [$lowest_row getOrigin] 1]} {
-    set lowest_row $row
-  }
-}
-set row_y [lindex [$lowest_row getOrigin] 1]
+# Each port is driven by the flow's output buffer, which moves under its pin. The buffers take
+# the three lowest rows in turn, since 130 of them side by side would fill 49 of the bus's 50 um
+# in one row. Each buffer's input net then spans the strip from the response register and gets
+# repeaters.
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] $row}]]
+set port_rows [lmap item [lrange $rows 0 2] {lindex $item 1}]
+set lowest_row [lindex $port_rows 0]
 set site_width [[$lowest_row getSite] getWidth]
 set row_x [lindex [$lowest_row getOrigin] 0]
 
-set repeater_cell BUFx4_ASAP7_75t_L
-set repeater_master [$db findMaster $repeater_cell]
+set port_master [$db findMaster BUFx4_ASAP7_75t_L]
 set moved {}
 set long_nets {}
 foreach port $ports {
@@ -123,26 +116,81 @@ foreach port $ports {
   }
   # The port buffer takes the repeaters' cell where its own is weaker, as it now drives the
   # last segment of the long net besides the port
-  if {[$buffer_master getWidth] < [$repeater_master getWidth]} {
-    $buffer swapMaster $repeater_master
-    set buffer_master $repeater_master
+  if {[$buffer_master getWidth] < [$port_master getWidth]} {
+    $buffer swapMaster $port_master
+    set buffer_master $port_master
   }
   set pin_x [expr {[lindex $port 0] + $shift}]
   set x [expr {$row_x + (($pin_x - [$buffer_master getWidth] / 2 - $row_x) / $site_width) * $site_width}]
-  $buffer setLocation $x $row_y
-  $buffer setOrient [$lowest_row getOrient]
+  set row [lindex $port_rows [expr {[llength $moved] % 3}]]
+  $buffer setLocation $x [lindex [$row getOrigin] 1]
+  $buffer setOrient [$row getOrient]
   lappend moved [$buffer getName]
   lappend long_nets [list [$input getNet] $buffer $pin_x]
 }
 estimate_parasitics -placement
 response_slack "pins moved"
 
+# Drivers beside the response registers
+# The scan flop has only QN, and the flow placed the inverter after it, and any buffer that repair
+# added, near the old pin, up to 60 um below the register. QN then drove that wire at up to 220 ps
+# of slew. These cells move next to their register, and the one that drives the long net takes a
+# stronger size of its own kind.
+set strong [dict create INV INVx6_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L]
+foreach long $long_nets {
+  lassign $long net buffer pin_x
+  set chain {}
+  set register ""
+  set sink $buffer
+  while {$register eq ""} {
+    set driver ""
+    foreach iterm [$sink getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+    }
+    set kind [string range [[$driver getMaster] getName] 0 2]
+    if {$driver eq ""} {
+      error "ECO: no driver ahead of [$sink getName]"
+    } elseif {[[$driver getMaster] isSequential]} {
+      set register $driver
+    } elseif {$kind in {INV BUF}} {
+      lappend chain $driver
+      set sink $driver
+    } else {
+      error "ECO: [$buffer getName] follows [$driver getName], not a register, inverter or buffer"
+    }
+  }
+  if {![llength $chain]} {
+    error "ECO: [$buffer getName] is driven by its register directly"
+  }
+  set first [lindex $chain 0]
+  $first swapMaster [$db findMaster [dict get $strong [string range [[$first getMaster] getName] 0 2]]]
+  lassign [$register getLocation] x y
+  set x [expr {$x + [[$register getMaster] getWidth]}]
+  foreach inst [lreverse $chain] {
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    lappend moved [$inst getName]
+  }
+}
+estimate_parasitics -placement
+response_slack "drivers moved"
+
 # Repeaters
-# Evenly spaced between the driver of the long net and the port buffer, in the south band that
-# the floorplan keeps at half density for them.
-set repeater_spacing 50.0
+# Each long net runs east at its register's height and then down to its pin, so that the 130 nets
+# spread over the strip's height on the horizontal layers and meet only on the vertical ones near
+# the pins. Run e03 took them along the line to the pins, which gathered them in the lowest rows
+# east of x = 200 um, and detailed routing stalled there at 2,467 markers. The repeaters stand
+# about 80 um apart along that path. Global routes ran up to 1.7 times the straight distance in
+# run e03, and a BUFx12f still drives such a segment on M4 within about 65 ps.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_spacing 80.0
 set spacing [expr {$repeater_spacing * $dbu}]
-set band_y [expr {$row_y + 4 * [[$lowest_row getSite] getHeight]}]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -156,16 +204,23 @@ foreach long $long_nets {
     }
   }
   lassign [$source getAvgXY] found source_x source_y
-  set distance [expr {abs($pin_x - $source_x) + abs($band_y - $source_y)}]
-  set count [expr {int(ceil(double($distance) / $spacing)) - 1}]
-  # The first segment is half as long as the others, since the source is the register's small
-  # output inverter. Repeaters go in from the port buffer back to the source, each driving the
-  # one inserted before it.
+  set buffer_y [lindex [$buffer getLocation] 1]
+  set across [expr {abs($pin_x - $source_x)}]
+  set down [expr {abs($source_y - $buffer_y)}]
+  set count [expr {int(ceil(double($across + $down) / $spacing)) - 1}]
+  # Repeaters go in from the port buffer back to the source, each driving the one inserted before it
   set load [get_full_name [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]]
   for {set i $count} {$i >= 1} {incr i -1} {
-    set x [expr {$source_x + ($pin_x - $source_x) * ($i - 0.5) / ($count + 0.5)}]
+    set along [expr {($across + $down) * double($i) / ($count + 1)}]
+    if {$along <= $across} {
+      set x [expr {$source_x + ($pin_x > $source_x ? $along : -$along)}]
+      set y $source_y
+    } else {
+      set x $pin_x
+      set y [expr {$source_y + ($buffer_y > $source_y ? 1 : -1) * ($along - $across)}]
+    }
     insert_buffer -load_pins [get_pins $load] -buffer_cell $repeater_cell \
-      -location [list [expr {$x / double($dbu)}] [expr {$band_y / double($dbu)}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_repeater -net_name eco_repeater_net
     set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]]
     set load [get_full_name [get_pins -of_objects $repeater -filter "direction == input"]]
@@ -205,7 +260,12 @@ check_placement
 estimate_parasitics -placement
 response_slack "repeaters placed"
 
-# Wires of every net whose pins moved or changed
+# Wires of every signal net
+# The nets whose pins moved or changed need new routes, and so do their neighbours: the detailed
+# router keeps the wires that it finds, and with only the 676 changed nets to route it stalled at
+# 2,467 markers in run e03 and at about 3,200 in run e05, where the new routes met the old ones
+# in the dense logic. Every signal net is therefore routed again. The clock nets keep their wires,
+# so the tree's arrivals stay as they were.
 set rerouted [dict create]
 foreach port $ports {
   dict set rerouted [[lindex $port 1] getNet] 1
@@ -218,13 +278,73 @@ foreach name [dict keys $changed] {
     }
   }
 }
-foreach net [dict keys $rerouted] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "ECO nets_changed [dict size $rerouted]"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "ECO nets_rerouted [dict size $rerouted]"
+puts "ECO nets_rerouted $destroyed"
+
+# Global route
+# Resistance-aware layer assignment puts the most critical nets on the low-resistance layers. The
+# response budget is tightened to 1000 ps while the router runs, so that the 676 changed nets are
+# the most critical ones and go to M4 to M7. Without it they took M2 and M3 in steps of a few um,
+# and segments meant to be 80 um long carried up to 46 fF (run e03). The constraints are read
+# again afterwards.
+source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_output_delay {*}[at_mean_arrival core_clk] -max 1000 [get_ports resp*]
+global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 2 -verbose
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair at global route
+# Routing every signal net again moves the base's own paths by a few ps. In run e06 their setup
+# slack fell from +1.9 to -12.7 ps, a scan input missed hold by 10.7 ps and one pin's slew reached
+# 357 ps. The repairs of the flow's global route stage run here too, and only the cells that they
+# add or resize are legalized.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc legalize_repairs {before} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      lappend statuses [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach status $statuses {
+    lassign $status inst placement
+    $inst setPlacementStatus $placement
+  }
+  check_placement
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+response_slack "global route before repair"
+
+set before [cell_masters]
+repair_design_helper
+global_route -start_incremental
+legalize_repairs $before
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set before [cell_masters]
+repair_timing_helper
+global_route -start_incremental
+legalize_repairs $before
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -232,12 +352,43 @@ response_slack "global route"
 report_checks -path_delay max -corner slow -to [get_ports resp*] -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner slow -from [get_ports step_*] -digits 1
 
-# Detailed route, with as many passes as the base had
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_io_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Detailed route, with as many passes as the base had, and again after each stop at a pin
+# without an access point
+# The router can stop (DRT-1231) at a pin of a net that the ECO did not touch. That net then loses
+# its wires too and the router runs again.
+set log_file $::env(LOG_DIR)/6_0_io_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_io_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "ECO: detailed routing stopped in attempt $attempt: $message"
+  }
+  set channel [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "ECO no access point at $pin: [[$iterm getNet] getName] is routed again"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
+set markers 0
+set report [open $::env(REPORTS_DIR)/6_0_io_eco_drc.rpt]
+while {[gets $report line] >= 0} {
+  incr markers [regexp {^violation type:} $line]
+}
+close $report
+puts "ECO routing_markers $markers"
 
 # Fill, supplies and results
 filler_placement $::env(FILL_CELLS)

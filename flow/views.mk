@@ -13,7 +13,7 @@ VIEWS_OPENROAD = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_F
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_OUT)/$(VIEWS_DESIGN),.lef .v _pins.txt _sram_power.txt)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(corner).spef)
-VIEWS_LIBERTY := $(VIEWS_SPEF:.spef=.lib)
+VIEWS_LIBERTY := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_DESIGN)_$(mode)_$(corner).lib))
 VIEWS_SDC := $(VIEWS_OUT)/$(VIEWS_DESIGN)_func.sdc $(VIEWS_OUT)/$(VIEWS_DESIGN)_shift.sdc
 
 .PHONY: views
@@ -44,15 +44,24 @@ $(VIEWS_SPEF) &: $(VIEWS_DATABASE) flow/views_spef.tcl
 		grep -q "^\*D_NET" $$spef || { echo "$$spef has no extracted net"; rm -f $(VIEWS_SPEF); exit 1; }; \
 	done
 
-# Timing models, one session a corner
+# Timing models, one session a corner and mode
 # With several corners loaded, every model would get the slow corner's clock-to-output.
-$(VIEWS_OUT)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.spef $(VIEWS_DATABASE) \
-		flow/views_timing.tcl flow/views_sdc.tcl $(VIEWS_FUNC_SDC)
+define VIEWS_TIMING_MODEL
 	@rm -f $@
-	VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_LOGS)/timing_$*.log; rm -f $@; exit 1; }
-	@grep "unannotated" $(VIEWS_LOGS)/timing_$*.log
+	VIEWS_CORNER=$* VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $(VIEWS_OPENROAD) flow/views_timing.tcl \
+		> $(VIEWS_LOGS)/timing_$(1)_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOGS)/timing_$(1)_$*.log; rm -f $@; exit 1; }
+	@grep "unannotated" $(VIEWS_LOGS)/timing_$(1)_$*.log
 	@test -s $@
+endef
+
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_func_%.lib: $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.spef $(VIEWS_DATABASE) \
+		flow/views_timing.tcl flow/views_sdc.tcl $(VIEWS_FUNC_SDC)
+	$(call VIEWS_TIMING_MODEL,func,$(VIEWS_FUNC_SDC))
+
+$(VIEWS_OUT)/$(VIEWS_DESIGN)_shift_%.lib: $(VIEWS_OUT)/$(VIEWS_DESIGN)_%.spef $(VIEWS_DATABASE) \
+		flow/views_timing.tcl flow/views_sdc.tcl $(VIEWS_SHIFT_SDC)
+	$(call VIEWS_TIMING_MODEL,shift,$(VIEWS_SHIFT_SDC))
 
 # Constraints of both modes, with the reference register of the port budgets named
 define VIEWS_HANDOFF_SDC

@@ -1,7 +1,8 @@
-# Timing model of the routed block at one corner
+# Timing model of the routed block at one corner and mode
 
 set out $::env(VIEWS_OUT)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Libraries of both flavours at the corner
@@ -44,8 +45,8 @@ source flow/views_sdc.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-set liberty_file $out/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_file
+set liberty_file $out/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $liberty_file
 
 # Cell area and supply pins
 # write_timing_model gives the cell the area of its instances, with no semicolon after it, and

@@ -60,21 +60,22 @@ scan-shift: $(CELL_MODELS)
 	vvp -n $(CHECKS_WORK)/scan/scan.vvp | tee $(CHECKS_WORK)/scan/scan.log
 	grep -q "^SCAN PASS" $(CHECKS_WORK)/scan/scan.log
 
-# Clock skew over every register at the slow and the fast corner
-# Mode shift has the same tree and cells, but with scan_en held at 1 by case analysis OpenSTA
-# gives the flops behind clock gates only a falling clock arrival, so the skew is measured in
-# mode func (MODE=shift runs the script in mode shift).
+# Clock skew over every register at the slow and the fast corner, in both modes
 skew:
 	@mkdir -p $(CHECKS_WORK)/skew
-	for corner in slow fast; do \
-		CORNER=$$corner ODB=$(SKEW_ODB) SPEF=$(SKEW_SPEF) OUT=$(CHECKS_WORK)/skew \
-		openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl \
-			> $(CHECKS_WORK)/skew/skew_$$corner.log 2>&1; \
-		echo "exit $$?" >> $(CHECKS_WORK)/skew/skew_$$corner.log; \
-		grep -E "clock_skew|pins,|  x |insertion" $(CHECKS_WORK)/skew/skew_$$corner.log || true; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			log=$(CHECKS_WORK)/skew/skew_$$corner$$( [ $$mode = func ] || echo _$$mode ).log; \
+			CORNER=$$corner MODE=$$mode ODB=$(SKEW_ODB) SPEF=$(SKEW_SPEF) OUT=$(CHECKS_WORK)/skew \
+			openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl > $$log 2>&1; \
+			echo "exit $$?" >> $$log; \
+			grep -E "clock_skew|pins,|  x |insertion" $$log || true; \
+		done; \
 	done
-	grep -q "^PASS clock_skew slow" $(CHECKS_WORK)/skew/skew_slow.log
-	grep -q "^PASS clock_skew fast" $(CHECKS_WORK)/skew/skew_fast.log
+	grep -q "^PASS clock_skew slow:" $(CHECKS_WORK)/skew/skew_slow.log
+	grep -q "^PASS clock_skew fast:" $(CHECKS_WORK)/skew/skew_fast.log
+	grep -q "^PASS clock_skew slow shift:" $(CHECKS_WORK)/skew/skew_slow_shift.log
+	grep -q "^PASS clock_skew fast shift:" $(CHECKS_WORK)/skew/skew_fast_shift.log
 
 # Share of SLVT cells in the final netlist
 vt-share:

@@ -3,8 +3,8 @@
 # Run as: CORNER=slow|fast [MODE=func|shift] ODB=4_cts.odb [SPEF=6_final.spef] OUT=dir \
 #         openroad -no_init -no_splash -exit -threads 2 scripts/clock_skew.tcl
 # Without a SPEF the wires are estimated from placement with the flow's parasitics.
-# Writes OUT/arrival_CORNER.tsv (register, kind, x and y in um, arrival in ps) and exits with 1
-# when the skew is over 80 ps or anything is missing.
+# Writes OUT/arrival_CORNER.tsv (arrival_CORNER_shift.tsv in mode shift: register, kind, x and y
+# in um, arrival in ps) and exits with 1 when the skew is over 80 ps or anything is missing.
 
 set skew_limit 80.0
 
@@ -20,6 +20,7 @@ foreach name {CORNER ODB OUT FLOW_HOME} {
 }
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set label [expr {$mode eq "func" ? $corner : "${corner}_shift"}]
 set odb_file $::env(ODB)
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set out_dir $::env(OUT)
@@ -55,6 +56,12 @@ set ::clock_tree_built 1
 read_sdc constraints/dmm_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising clock edge through a clock gate whose SE is held at 1, which mode shift
+# does with scan_en. The arrivals do not depend on the enables, so scan_en is freed here.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "SPEF $spef_file"
@@ -86,7 +93,7 @@ foreach inst [$block getInsts] {
 }
 
 file mkdir $out_dir
-set table [open $out_dir/arrival_$corner.tsv w]
+set table [open $out_dir/arrival_$label.tsv w]
 puts $table "register\tkind\tx_um\ty_um\tarrival_ps"
 foreach kind {flop macro} {
   set arrivals($kind) {}
@@ -114,14 +121,14 @@ proc spread {values} {
 lassign [spread $arrivals(flop)] flop_min flop_max flop_skew
 lassign [spread $arrivals(macro)] macro_min macro_max macro_skew
 lassign [spread [concat $arrivals(flop) $arrivals(macro)]] all_min all_max all_skew
-puts "clock_skew $corner: mode $mode, parasitics $parasitics"
+puts "clock_skew [string map {_ { }} $label]: mode $mode, parasitics $parasitics"
 puts [format "  flops  %5d pins, arrival %.1f to %.1f ps, skew %.1f ps" [llength $arrivals(flop)] $flop_min $flop_max $flop_skew]
 puts [format "  macros %5d pins, arrival %.1f to %.1f ps, skew %.1f ps" [llength $arrivals(macro)] $macro_min $macro_max $macro_skew]
 
 # Arrival against x, in the eight regions of the clock tree, and the insertion delay
 set core [[ord::get_db_block] getCoreArea]
 set region_width [expr {([$core xMax] - [$core xMin]) / 8.0 / $dbu}]
-set rows [open $out_dir/arrival_$corner.tsv]
+set rows [open $out_dir/arrival_$label.tsv]
 gets $rows
 while {[gets $rows line] >= 0} {
   lassign [split $line \t] name kind x y arrival
@@ -146,5 +153,5 @@ puts [format "  insertion delay %.1f ps (mean over every register)" [expr {[tcl:
 
 set verdict [expr {$all_skew <= $skew_limit ? "PASS" : "FAIL"}]
 puts [format "%s clock_skew %s: %.1f ps over every register (at most %.0f ps), arrivals in %s" \
-  $verdict $corner $all_skew $skew_limit $out_dir/arrival_$corner.tsv]
+  $verdict [string map {_ { }} $label] $all_skew $skew_limit $out_dir/arrival_$label.tsv]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
