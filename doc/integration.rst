@@ -133,10 +133,59 @@ outputs to drive 10 fF.
      - 4000 (40%)
 
 ``clk`` runs at 850 MHz (``core_clk``) in operation and at 100 MHz (``scan_clk``) in scan shift.
-Skew inside the block is at most 80 ps over every register. The insertion delay from the ``clk``
-pin to the registers is about 449 ps at SS and 288 ps at FF (run r06, mean over every register).
-``rst_n`` is asynchronous and is synchronized inside the block,
-and ``scan_en`` is static in operation.
+``rst_n`` is asynchronous and is synchronized inside the block, and ``scan_en`` is static in
+operation. The clock tree is the same in both revisions, and the ECO kept its wires.
+
+Measured at the boundary
+------------------------
+
+Clock figures are the mean arrival over every register and the spread of arrivals over every
+register (``make skew`` and ``make eco-skew``, extracted parasitics). Port slack is the worst over
+the group against the revision's own budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dmm`` (run r07)
+     - ``dmm_eco`` (run e07)
+   * - Insertion delay, SS / FF (ps)
+     - 449.4 / 288.0
+     - 459.5 / 295.7
+   * - Skew over every register, SS / FF (ps)
+     - 76.6 / 53.3
+     - 72.5 / 50.3
+   * - Response output setup slack at SS (ps)
+     - met (sign-off)
+     - +169.0
+   * - Response output hold slack at FF (ps)
+     - met (sign-off)
+     - +103.4
+   * - Step bus input setup slack at SS (ps)
+     - met (sign-off)
+     - +148.3
+   * - Status output setup slack at SS (ps)
+     - met (sign-off)
+     - +397.3
+   * - Power at the workload, TT (mW, estimate)
+     - 98.1
+     - 99.0
+   * - Static IR drop, worst rail
+     - 2.12%
+     - 2.12%
+
+Open items
+----------
+
+- ``dmm_eco`` is not signed off. One endpoint misses hold in both modes at every corner
+  (-10.0 ps at SS, -6.1 ps at FF): ``scan_in[2]`` into the scan input of a tag flop. In operation
+  ``scan_en`` is 0 and the scan input is not selected, but the check stands. The fix is a delay
+  cell on that net after detailed routing.
+- The base's margins are thin: setup +1.9 ps at SS and skew 76.6 ps of 80 at SS (run r07).
+- The SRAM macros have typical views only, so every timing and power figure through them is an
+  estimate, and so are the Liberty models of both revisions.
+- The mode ``shift`` timing models are written with ``scan_en`` free (see Hand-off views).
 
 Reset
 -----

@@ -2,11 +2,13 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run (r07), written by ``make signoff
-SIGNOFF_FLAGS=--record``, ``dmm_final.png`` is the routed layout of r07 and ``dmm_clock_r06.png`` the clock tree of r06 and r07. Slack is at the slow
-corner (setup) and the fast corner (hold) in mode ``func``, from the flow's own reports unless the
-record says that a sign-off run gave it. Overflow is the global router's total. DRC is the
-detailed router's final count. Area is the standard-cell area without macros, taps or fill.
+the main figures of the last whole sign-off run of each level (r07 for ``dmm``, e07 for
+``dmm_eco``), written by a sign-off run with ``SIGNOFF_FLAGS=--record``. ``dmm_final.png`` is the routed
+layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e07, and ``dmm_clock_r06.png``
+the clock tree of r06 and r07. Slack is at the slow corner (setup) and the fast corner (hold) in
+mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
+Overflow is the global router's total. DRC is the detailed router's final count. Area is the
+standard-cell area without macros, taps or fill.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +96,68 @@ detailed router's final count. Area is the standard-cell area without macros, ta
      - 0 after eight passes
      - as r06
 
-The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on. `e01
-<e01-io-eco-trial.rst>`_ tried the ECO's script on r05's routed database up to global routing;
-its detailed routing was stopped, so it has no final database. `e02 <e02-io-eco-on-r07.rst>`_ ran
-it on r07's signed-off base: the responses read -160.0 ps at global route, and detailed routing
-stopped at a pin without an access point.
+The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on, each from the final
+database of a base run. Slack here is from the ECO script's log at global route, or from the
+final report's extraction where the run got that far, and the last column counts the instances
+changed against the base (at most 1,077).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 28 16 12 12 12
+
+   * - Run
+     - Base
+     - Stage
+     - Response slack (ps)
+     - Worst setup (ps)
+     - Markers
+     - Changed
+   * - `e01 <e01-io-eco-trial.rst>`_
+     - r05
+     - global route, then stopped
+     - +58.5
+     -
+     - not routed
+     - 544
+   * - `e02 <e02-io-eco-on-r07.rst>`_
+     - r07
+     - detailed routing, stopped at a pin without an access point
+     - -160.0
+     -
+     - not routed
+     -
+   * - `e03 <e03-response-drivers.rst>`_
+     - r07
+     - GDS with markers (incremental route, M4 and above)
+     - -31.5 (extracted)
+     - -31.5
+     - 2,467
+     - 546
+   * - `e04 <e05-stalled-detailed-routes.rst>`_
+     - r07
+     - detailed routing, stopped after three passes
+     - +68.2
+     -
+     - 2,625 after pass 2
+     - 546
+   * - `e05 <e05-stalled-detailed-routes.rst>`_
+     - r07
+     - detailed routing, stopped after three passes
+     - +42.1
+     -
+     - 3,204 after pass 2
+     - 546
+   * - `e06 <e06-every-signal-net.rst>`_
+     - r07
+     - GDS, every signal net routed again
+     - +169.0 (extracted)
+     - -12.7 (sign-off)
+     - 0
+     - 546
+   * - `e07 <e07-repairs-at-global-route.rst>`_
+     - r07
+     - GDS and whole sign-off run: hold misses at one endpoint (-10.0 ps at SS)
+     - +169.0 (extracted)
+     - +2.6 (sign-off)
+     - 0
+     - 624

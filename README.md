@@ -8,45 +8,68 @@ banks while reads of the next cycle see the old contents. It is one flat ASAP7 b
 850 MHz, with 14 SRAM macros (8 banks, 6 two-port write buffers), taken from SystemVerilog through
 OpenROAD-flow-scripts.
 
-![Routed block](runs/dmm_final.png)
+Two revisions ship. The base revision `dmm` has the read responses on the west third of the south
+edge. The ECO revision `dmm_eco` moves them to the east third and meets tighter port budgets; it
+is made by a script from the base's final database, with the same RTL, clock tree, macros,
+outline and other pins.
 
-The block is signed off: `make signoff` ends in SIGNOFF PASS for `dmm` with every own check
-passing (run r07, `runs/r07-ten-route-passes.rst`). RTL freeze is declared at commit 33407f4
+| Base revision `dmm` (run r07) | ECO revision `dmm_eco` (run e07) |
+|---|---|
+| ![Base revision](runs/dmm_final.png) | ![ECO revision](runs/dmm_eco_final.png) |
+
+`dmm` is signed off: `make signoff` ends in SIGNOFF PASS for it with every own check passing
+(run r07, `runs/r07-ten-route-passes.rst`). RTL freeze is declared at commit 33407f4
 (specification, section RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um
-(27,602 um2), die 380.16 x 77.76 um (29,561 um2). The frozen RTL goes through the project's own
-clock tree (run r06) and detailed routing with up to ten passes (run r07) to the GDS. Setup and
-hold are met at every corner and mode with 1.9 ps to spare, and the skew over every register is
-76.6 ps at SS against 80. The I/O ECO revision is a draft that has not been routed (run e01).
+(27,602 um2), die 380.16 x 77.76 um (29,561 um2).
+
+`dmm_eco` is not signed off. Its whole sign-off run (run e07, `runs/e07-repairs-at-global-route.rst`)
+passed every check but hold, where one scan input misses by 10.0 ps at SS and 6.1 ps at FF; the
+miss stands in `signoff/pending`. The responses meet their 650 ps budget with 169.0 ps to spare,
+the ECO changed 624 instances (1.16% of the base's 53,872, against 2%), and it is equivalent to
+the frozen RTL.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures name the run and the commit of the flow that made them. Sign-off figures come from the
-whole sign-off run on the GDS of r07, of the frozen RTL.
+Figures name the run and the commit of the flow or script that made them. The base's sign-off
+figures come from the whole sign-off run on the GDS of r07, of the frozen RTL, and the ECO's from
+the whole sign-off run on the GDS of e07.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | `dmm` (r07, 5f4c96c) | `dmm_eco` (e07, 6415610) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off), met in both modes at every corner | r07 (5f4c96c) |
-| Placed setup before routing | WNS no worse than -59 ps | -75.0 ps, TNS -12.0 ns, with the wire estimate calibrated to r05's extraction; +0.1 ps after the clock tree's repair | r06 (30d105a) |
-| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | r07 (5f4c96c) |
-| Read latency | 6 clocks or fewer | 5 clocks | bench, r07 (5f4c96c) |
-| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 | bench `workload`, r07 (5f4c96c) |
-| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | bench `workload`, `drain_bound`, r07 (5f4c96c) |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist (taps, fillers and ties aside) | r07 (5f4c96c) |
-| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | r07 (5f4c96c) |
-| Core outline | 5:1 strip | 375.84 x 73.44 um (27,602 um2), die 380.16 x 77.76 um (29,561 um2), fixed at RTL freeze | r04 (fb00677) |
-| SLVT share | at most 25% of cells | 0.3% | r07 (5f4c96c) |
-| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF (mode func) | r07 (5f4c96c) |
-| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | r07 (5f4c96c) |
-| Static IR drop | 3% per rail | 2.12% (sign-off) | r07 (5f4c96c) |
-| Power at the workload | | 98.1 mW (sign-off estimate) | r07 (5f4c96c) |
-| Global route overflow | none | 0 | r07 (5f4c96c) |
-| Detailed route | no marker | none after eight passes in 35.9 min on 12 threads | r07 (5f4c96c) |
-| DRC, LVS | clean | both pass (sign-off) | r07 (5f4c96c) |
-| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | r07 (5f4c96c) |
-| Four-state reset | no unknown control output | none on the RTL and on the final netlist | r07 (5f4c96c) |
-| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and 100% of control mutants caught, 100% of lines and branches (frozen RTL); one survivor in another draw, listed in the verification document | r07 (5f4c96c), CI on 01f8cf0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not signed off: one hold endpoint misses (below) |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off) | met (sign-off), +2.6 ps in the flow's extraction |
+| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | -10.0 ps at SS, -5.8 at TT, -6.1 at FF, one endpoint (`scan_in[2]` to a tag flop's scan input), in both modes |
+| Step bus input budget | 530 ps (`dmm`), 590 ps (`dmm_eco`) outside | met (sign-off) | met, +148.3 ps at SS (final report) |
+| Read-response output budget | 470 ps (`dmm`), 650 ps (`dmm_eco`) outside | met (sign-off) | met, +169.0 ps at SS (final report) |
+| Response pins | west third (`dmm`), east third (`dmm_eco`) of the south edge | x = 73.212 to 122.748 um | x = 254.844 to 304.380 um, order kept (`make eco-count`) |
+| ECO instances added, removed, resized or moved | at most 2% of the base's 53,872 (1,077) | | 624 (1.16%): 336 added, 279 resized, 270 moved, no macro (`make eco-count`) |
+| Equivalence to the frozen RTL | equivalent | pass (sign-off) | pass (sign-off, with the base's synthesis) |
+| Frozen clock tree, macros, outline, other pins | unchanged | | pass (sign-off frozen; `make eco-count`) |
+| Read latency | 6 clocks or fewer | 5 clocks | 5 clocks (equivalent netlist) |
+| Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 (bench `workload`) | same RTL |
+| Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | same RTL |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist | 54,194 in the final netlist |
+| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | as `dmm` |
+| Core outline | 5:1 strip | 375.84 x 73.44 um, die 380.16 x 77.76 um (r04, fb00677) | unchanged |
+| SLVT share | at most 25% of cells | 0.3% | 0.4% |
+| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF, both modes | 72.5 ps at SS, 50.3 ps at FF (`make eco-skew`, mode func) |
+| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | 41.1 ps (sign-off) |
+| Static IR drop | 3% per rail | 2.12% (sign-off) | 2.12% (sign-off) |
+| Power at the workload | | 98.1 mW (sign-off estimate) | 99.0 mW (sign-off estimate) |
+| Global route overflow | none | 0 | 0 |
+| Detailed route | no marker | none after eight passes | none after six passes |
+| DRC, LVS | clean | both pass (sign-off) | both pass (sign-off) |
+| Placed setup before routing | WNS no worse than -59 ps | -75.0 ps (r06, 30d105a); +0.1 ps after the clock tree's repair | |
+| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | same chains |
+| Four-state reset | no unknown control output | none on the RTL and on the final netlist | |
+| Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and of control mutants caught, 100% of lines and branches | same RTL and bench |
+
+`dmm` is signed off. `dmm_eco` is not: its one hold miss stands in `signoff/pending` with its
+figure and cause, and the fix (a delay cell on that input's net after detailed routing) is the
+next work. The scan shift, four-state reset, utilization and SLVT checks run on the base; the ECO
+changes no register or scan connection, and its SLVT share is counted from its netlist.
 
 ## Building and testing
 
@@ -72,10 +95,11 @@ Other targets:
 | `make synth floorplan place cts global-route route finish` | The flow, stage by stage, under `build/flow` |
 | `make own-checks` | The project's own checks on the final database |
 | `make own-checks-selftest` | Each own check run on a planted bad input, which it must fail |
-| `make views` | Hand-off views of the final database under `build/views/dmm` |
+| `make views` | Hand-off views of the base's final database under `build/views/dmm` |
 | `make route-repair` | The repair of the routed database's shorts tried in run r06b, which is not part of the flow |
-| `make eco`, `make eco-count`, `make signoff-dmm-eco` | The I/O ECO revision from the base's final database, its instance count against 2% and its sign-off (a draft, tried only to global routing in run e01) |
-| `make signoff` | The flow to GDS, the views, the whole sign-off run and the own checks, ending in a count of passed and failed steps |
+| `make eco` | The I/O ECO revision `dmm_eco` from the base's final database, under `build/eco`, with its instance count |
+| `make views-eco`, `make signoff-dmm-eco`, `make eco-skew` | The ECO revision's hand-off views under `build/views/dmm_eco`, its sign-off run and its skew check |
+| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on it, the views of both, `signoff run` on `dmm` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
 
