@@ -267,12 +267,14 @@ database holds 53,858 standard cells with signal pins and 14 macros, 53,872 inst
 of which about 115 ps go to the register's clock-to-output and its inverter. The rest must carry
 up to 310 um of wire. Each response net gets its driver next to its register, a strong buffer about
 every 80 um and its port buffer under the new pin, and runs east at its register's height before
-it turns down to the pin. That changes 546 instances, about 4 a net. The long nets must be routed
+it turns down to the pin. That changes 546 instances, about 4 a net, and the repairs after the
+new global route add 78 more (624 in run e07). The long nets must be routed
 on M4 and above, since on M2 and M3 the same repeaters leave no margin (design review, E1 and E2),
 so the global router assigns layers by resistance for the most critical nets, and the response
 nets are made the most critical while it runs. The detailed router keeps the wires that it finds,
 and the changed nets alone found no room among the base's wires, so every signal net is routed
-again and only the clock nets keep their wires.
+again and only the clock nets keep their wires. The base's own paths then move by a few ps, so the
+repairs of the flow's global route stage run again, on the ECO's constraints.
 
 .. list-table::
    :header-rows: 1

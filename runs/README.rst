@@ -161,3 +161,5 @@ changed against the base (at most 1,077).
      - +2.6 (sign-off)
      - 0
      - 624
+
+`release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610.

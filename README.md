@@ -71,6 +71,14 @@ figure and cause, and the fix (a delay cell on that input's net after detailed r
 next work. The scan shift, four-state reset, utilization and SLVT checks run on the base; the ECO
 changes no register or scan connection, and its SLVT share is counted from its netlist.
 
+## Release 1.0
+
+Release 1.0 is commit 6415610, with both revisions. `make signoff` at that commit, on a clone
+whose base had been built from a clean checkout, built the ECO revision on it and ran every step
+in 96 minutes: 14 passed and 1 failed. `dmm` ended in SIGNOFF PASS. `dmm_eco` failed on its hold
+miss, now listed in `signoff/pending`, and on its missing recorded figures, now in
+`runs/signoff.csv` (`runs/release-1.0.rst`). CI passed on 6415610 (7 of 7 steps).
+
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the sign-off command, which judges every
