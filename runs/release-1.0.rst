@@ -43,3 +43,6 @@ The eco-count self-test saw its check fail on the bad input, as it must::
 The lock check was not applicable in the clone, which stands outside the project's folder, and
 passes in the project (``signoff lock``). The commits after 6415610 change documents, run records,
 signoff/pending, runs/signoff.csv and the landing checks, not the design, the flow or the ECO.
+
+CI on a clean clone with an empty HOME passed 7 of 7 steps at 6415610 and 8 of 8 at 3ad056b, which
+adds the early sign-off of ``dmm_eco`` on the base's placement (19.2 min).

@@ -77,7 +77,8 @@ Release 1.0 is commit 6415610, with both revisions. `make signoff` at that commi
 whose base had been built from a clean checkout, built the ECO revision on it and ran every step
 in 96 minutes: 14 passed and 1 failed. `dmm` ended in SIGNOFF PASS. `dmm_eco` failed on its hold
 miss, now listed in `signoff/pending`, and on its missing recorded figures, now in
-`runs/signoff.csv` (`runs/release-1.0.rst`). CI passed on 6415610 (7 of 7 steps).
+`runs/signoff.csv` (`runs/release-1.0.rst`). CI passed on 6415610 (7 of 7 steps) and on 3ad056b,
+which adds the early sign-off of `dmm_eco` (8 of 8).
 
 ## Building and testing
 
