@@ -26,11 +26,49 @@ signoff-flow: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
 SIGNOFF_STEPS += eco-views signoff-dmm-eco eco-count eco-count-selftest eco-skew
 
 # Pins, drivers, repeaters and routing
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/global_route_pre.tcl
+$(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/global_route_pre.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE=$(abspath $(ECO_BASE)) ECO_SDC=$(ECO_FUNC_SDC) \
 		$(ECO_ORFS) run RUN_SCRIPT=eco/io_eco.tcl RUN_LOG_NAME_STEM=6_0_io_eco > /dev/null
 	grep "^ECO" $(ECO_LOGS)/6_0_io_eco.log
+
+# Hold on the routed database
+# Hold is timed on extracted parasitics in both modes at both corners, a session each, and the
+# endpoints below the flow's margin get delay cells. The repaired database is timed the same way
+# again, and the stage fails if an endpoint then misses hold.
+ECO_SHIFT_SDC := constraints/dmm_shift.sdc
+ECO_HOLD_PLAN = rm -f $@ $@.* && \
+	HOLD_DATABASE=$(1) $(ECO_ORFS) run RUN_SCRIPT=eco/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
+	jobs="" && \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			HOLD_DATABASE=$(1) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIST=$(abspath $@).$$mode.$$corner \
+			HOLD_SDC=$$( [ $$mode = func ] && echo $(ECO_FUNC_SDC) || echo $(ECO_SHIFT_SDC) ) \
+			$(ECO_ORFS) run RUN_SCRIPT=eco/hold_plan.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner > /dev/null & \
+			jobs="$$jobs $$!"; \
+		done; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "^HOLD" $(ECO_LOGS)/$(1)_hold_*.log; \
+	test $$status = 0 && cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
+
+$(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb eco/hold_extract.tcl eco/hold_plan.tcl \
+		$(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
+	$(call ECO_HOLD_PLAN,6_0_io_eco)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt eco/hold_fix.tcl
+	rm -f $@
+	HOLD_DATABASE=6_0_io_eco HOLD_SDC=$(ECO_FUNC_SDC) HOLD_LISTS=$(abspath $<) HOLD_CELL=BUFx2_ASAP7_75t_L \
+		HOLD_MAX_CHAIN=4 HOLD_NEIGHBOUR_DISTANCE=1.0 HOLD_REPAIR_ROUNDS=2 \
+		HOLD_LOG=6_0_hold_fix \
+		$(ECO_ORFS) run RUN_SCRIPT=eco/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null
+	grep "^HOLD" $(ECO_LOGS)/6_0_hold_fix.log | grep -v "^HOLD placed"
+	grep -Eq "^HOLD (nothing to repair|routing_markers 0$$)" $(ECO_LOGS)/6_0_hold_fix.log
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill_hold.txt: $(ECO_RESULTS)/6_1_fill.odb
+	$(call ECO_HOLD_PLAN,6_1_fill)
+	awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END { exit failed }' $@
 
 # Setup ECO, as in the base flow: the swaps are found on an extracted copy of the routed database
 # and applied before the final report (flow/eco_plan.tcl and flow/eco.tcl)
@@ -41,7 +79,7 @@ $(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb flow/eco_plan.tcl
 	grep "^ECO" $(ECO_LOGS)/6_0_eco_plan.log
 
 # Final database, netlist, parasitics and GDS
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill_hold.txt $(ECO_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
 		eco/report_ports.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -88,3 +126,5 @@ signoff-dmm-eco:
 	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	signoff run signoff/dmm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_OUT).log
 	tail -n 1 $(ECO_SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
+
+include eco/checks.mk

@@ -394,5 +394,5 @@ puts "ECO routing_markers $markers"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_io_eco.odb
+write_sdc $::env(RESULTS_DIR)/6_0_io_eco.sdc

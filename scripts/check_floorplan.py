@@ -293,7 +293,7 @@ def pin_box(term):
     return pins[0].getBoxes()[0]
 
 
-def check_pins(check, block, dbu):
+def check_pins(check, block, dbu, responses):
     die = block.getDieArea()
     terms = {term.getName(): term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
     unplaced = [name for name, term in terms.items() if term.getFirstPinPlacementStatus() in ("NONE", "UNPLACED")]
@@ -309,12 +309,22 @@ def check_pins(check, block, dbu):
     check.rule("pins_step_north", len(step) == 114 and north and abs(offset) <= CENTRE_TOLERANCE * um(die.dx(), dbu),
                f"{len(step)} step_* pins (114), north edge: {north}, centre {offset:+.2f} um from the die centre")
 
-    south = [name for name in terms if name.startswith(("resp", "stat_"))]
+    # The ECO moves the responses to the east third, and the status pins stay in the west third
+    third = um(die.dx(), dbu) / 3
+    south = [name for name in terms if name.startswith(("resp", "stat_")) and (responses == "west" or name.startswith("stat_"))]
     on_edge = all(boxes[name].yMin() == die.yMin() for name in south)
     east_end = max(um(boxes[name].xMax() - die.xMin(), dbu) for name in south) if south else 0
-    check.rule("pins_south_west_third", len(south) == 137 and on_edge and east_end <= um(die.dx(), dbu) / 3,
-               f"{len(south)} resp*/stat_* pins (137), south edge: {on_edge}, east end at {east_end:.2f} of "
-               f"{um(die.dx(), dbu) / 3:.2f} um")
+    count = 137 if responses == "west" else 7
+    check.rule("pins_south_west_third", len(south) == count and on_edge and east_end <= third,
+               f"{len(south)} {'resp*/stat_*' if responses == 'west' else 'stat_*'} pins ({count}), south edge: {on_edge}, "
+               f"east end at {east_end:.2f} of {third:.2f} um")
+    if responses == "east":
+        moved = [name for name in terms if name.startswith("resp")]
+        on_edge = all(boxes[name].yMin() == die.yMin() for name in moved)
+        west_end = min(um(boxes[name].xMin() - die.xMin(), dbu) for name in moved) if moved else 0
+        check.rule("pins_south_east_third", len(moved) == 130 and on_edge and west_end >= 2 * third,
+                   f"{len(moved)} resp* pins (130), south edge: {on_edge}, west end at {west_end:.2f} from "
+                   f"{2 * third:.2f} um")
 
     west = [name for name in terms if name in ("clk", "rst_n", "scan_en") or name.startswith(("scan_in", "scan_out"))]
     lowest = min((inst.getBBox().yMin() for inst in macros(block)), default=die.yMax())
@@ -427,12 +437,12 @@ def check_scan(check, block, chain_path):
                figure)
 
 
-def run(block, synth_block, floorplan_block, settings, chain_path):
+def run(block, synth_block, floorplan_block, settings, chain_path, responses="west"):
     dbu = block.getDbUnitsPerMicron()
     check = Checker()
     check_outline(check, block, synth_block, dbu)
     check_macros(check, block, dbu, settings)
-    check_pins(check, block, dbu)
+    check_pins(check, block, dbu, responses)
     check_south_band(check, block, floorplan_block, dbu)
     check_settings(check, settings)
     check_scan(check, block, chain_path)
@@ -501,6 +511,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--chains")
+    parser.add_argument("--responses", choices=["west", "east"], default="west")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     folder = os.path.dirname(os.path.abspath(args.database))
@@ -513,7 +524,7 @@ def main():
         chain_path = args.chains or os.path.join(folder, "scan_chains.txt")
         if args.selftest:
             return 0 if selftest(block, synth_block, floorplan_block, settings, chain_path) else 1
-        failed = run(block, synth_block, floorplan_block, settings, chain_path).failed()
+        failed = run(block, synth_block, floorplan_block, settings, chain_path, args.responses).failed()
     except Unreadable as error:
         print(f"FAIL unreadable input: {error}")
         return 1

@@ -28,7 +28,8 @@ floorplan-selftest:
 
 # The same rules on the final database, whose utilization is the reported figure
 utilization:
-	$(CHECKS_PYTHON) scripts/check_floorplan.py $(FINAL_ODB) --synth $(SYNTH_ODB) --floorplan $(FLOORPLAN_ODB) --chains $(SCAN_CHAINS)
+	$(CHECKS_PYTHON) scripts/check_floorplan.py $(FINAL_ODB) --synth $(SYNTH_ODB) --floorplan $(FLOORPLAN_ODB) --chains $(SCAN_CHAINS) \
+		$(FLOORPLAN_FLAGS)
 
 # Gate models of every Vt flavour
 $(CELL_MODELS): tests/xstate/cell_models.py
@@ -90,7 +91,7 @@ SELFTEST_DATABASE := $(SELFTEST_WORK)/database
 SELFTEST_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(CHECKS_RESULTS)/4_cts.odb)
 SELFTEST_CHAINS ?= $(SCAN_CHAINS)
 # Longest cases first, so that the scan shift and the skew run side by side
-SELFTEST_CASES := scan-enable skew xstate-rtl xstate-gates scan-link scan-list scan-swap scan-move vt-share
+SELFTEST_CASES := scan-enable skew xstate-rtl xstate-gates xstate-gates-busy scan-link scan-list scan-swap scan-move vt-share
 SELFTEST_TARGETS := $(addprefix selftest-,$(SELFTEST_CASES))
 BAD_INPUTS := $(CHECKS_PYTHON) tests/selftest/bad_inputs.py
 
@@ -139,6 +140,12 @@ selftest-xstate-gates: SELFTEST_BUILD = $(BAD_INPUTS) hold-register $(SELFTEST_D
 selftest-xstate-gates: SELFTEST_CHECK = xstate-gates FINAL_NETLIST=$(SELFTEST_WORK)/xstate-gates/dmm.v
 selftest-xstate-gates: SELFTEST_EXPECT = ^unknown: u_write_stage\.epoch\[[01]\]\.u_copy2\.u_regfile\.ren_in
 
+# A register that the status outputs see
+selftest-xstate-gates-busy: SELFTEST_INPUT = the netlist with u_commit.drain_busy fed from its own output
+selftest-xstate-gates-busy: SELFTEST_BUILD = $(BAD_INPUTS) hold-register $(SELFTEST_DATABASE)/dmm.v $(SELFTEST_WORK)/xstate-gates-busy/dmm.v --register u_commit.drain_busy
+selftest-xstate-gates-busy: SELFTEST_CHECK = xstate-gates FINAL_NETLIST=$(SELFTEST_WORK)/xstate-gates-busy/dmm.v
+selftest-xstate-gates-busy: SELFTEST_EXPECT = ^unknown: .*stat_\* = 0*x
+
 # The unchanged netlist and chain list must trace as equal before a fault is planted, so that a
 # list rewritten by the flow after the database was taken is not counted as a catch.
 SCAN_PAIR = $(CHECKS_PYTHON) tests/scan/scan_bench.py $(SELFTEST_DATABASE)/scan_chains.txt $(SELFTEST_DATABASE)/dmm.v $(SELFTEST_WORK)/$*/unchanged.vh
@@ -186,8 +193,8 @@ selftest-skew: SELFTEST_CONFIRM = for corner in slow fast; do \
 	done
 
 SELFTEST_SCAN := selftest-scan-list selftest-scan-swap selftest-scan-move selftest-scan-link selftest-scan-enable
-selftest-xstate-rtl selftest-xstate-gates $(SELFTEST_SCAN): $(CELL_MODELS)
-selftest-xstate-gates selftest-skew $(SELFTEST_SCAN): $(SELFTEST_DATABASE)/dmm.v
+selftest-xstate-rtl selftest-xstate-gates selftest-xstate-gates-busy $(SELFTEST_SCAN): $(CELL_MODELS)
+selftest-xstate-gates selftest-xstate-gates-busy selftest-skew $(SELFTEST_SCAN): $(SELFTEST_DATABASE)/dmm.v
 
 SELFTEST_CONFIRM ?= true
 

@@ -1,0 +1,308 @@
+# Hold repair of the routed ECO database: delay cells at the endpoints that the hold plans list
+#
+# The plans time hold on extracted parasitics in both modes at both corners. Each listed endpoint
+# gets a chain of delay cells on its input net, placed next to its pin. Only the new cells are
+# legalized, and only the nets whose pins changed are routed again. With no endpoint listed, the
+# database is written as it was read.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(HOLD_DATABASE).odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(HOLD_DATABASE).spef
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin $::env(HOLD_SLACK_MARGIN)
+
+# Worst slack of each endpoint at each corner, over both modes
+set needed [dict create]
+foreach list_file $::env(HOLD_LISTS) {
+  set channel [open $list_file]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 5} {
+      error "HOLD: cannot parse '$line' in $list_file"
+    }
+    lassign $line pin mode corner slack
+    set key [list $pin $corner]
+    if {![dict exists $needed $key] || $slack < [dict get $needed $key]} {
+      dict set needed $key $slack
+    }
+  }
+  close $channel
+}
+set endpoints [lsort -unique [lmap key [dict keys $needed] {lindex $key 0}]]
+puts "HOLD endpoints_below_margin [llength $endpoints]"
+
+proc write_results {} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+if {![llength $endpoints]} {
+  puts "HOLD nothing to repair: no endpoint below the margin of $margin ps, database unchanged"
+  write_results
+  exit
+}
+
+proc endpoint_slack {pin corner kind} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $kind -corner $corner] 0]
+  if {$path eq ""} {
+    return "untimed"
+  }
+  return [format %.1f [get_property $path slack]]
+}
+
+# Delay of a cell on the worst hold path to a pin
+proc cell_delay {pin corner name} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+  set input ""
+  set output ""
+  foreach point [get_property $path points] {
+    switch [get_full_name [get_property $point pin]] \
+      $name/A {set input [get_property $point arrival]} \
+      $name/Y {set output [get_property $point arrival]}
+  }
+  if {$input eq "" || $output eq ""} {
+    error "HOLD: $name is not on the worst hold path to [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {$output - $input}]
+}
+
+# Delay cells
+# The flow bars the *xp* cells, the platform's delay cells among them, so the chain is built
+# from the buffer that the flow's own hold repair uses. Its length follows from the first cell's
+# own delay at each corner: the slack that this session reads is not the plans', since with both
+# corners loaded the port budgets count from another register, and the moved pin's net has lost
+# its parasitics.
+set cell [lindex [get_lib_cells */$::env(HOLD_CELL)] 0]
+set inserted {}
+set touched [dict create]
+set index 0
+foreach pin_name $endpoints {
+  set pin [get_pins $pin_name]
+  if {$pin eq ""} {
+    error "HOLD: $pin_name is not a pin of the netlist"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "HOLD: $pin_name has no shape to place a delay cell at"
+  }
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict set touched [[$iterm getNet] getName] 1
+
+  set count 0
+  set chain 1
+  set delays {}
+  set worst {}
+  while {$count < $chain} {
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name post_route_hold_ -net_name post_route_hold_net_
+    incr index
+
+    # The command may add a number to the names that it is given
+    set net [$iterm getNet]
+    set name [[[$net getFirstOutput] getInst] getName]
+    lappend inserted $name
+    dict set touched [$net getName] 1
+    incr count
+    if {$count == 1} {
+      foreach corner {slow fast} {
+        set delay [cell_delay $pin $corner $name]
+        if {$delay <= 0} {
+          error "HOLD: the delay cell at $pin_name has no delay at the $corner corner"
+        }
+        lappend delays [format %.1f $delay]
+        set slack [expr {[dict exists $needed [list $pin_name $corner]] ? [dict get $needed [list $pin_name $corner]] : $margin}]
+        lappend worst [format %.1f $slack]
+        set chain [expr {max($chain, int(ceil(($margin - $slack) / $delay)))}]
+      }
+      set chain [expr {min($chain, $::env(HOLD_MAX_CHAIN))}]
+    }
+  }
+  puts [format "HOLD %s cells %d hold_ps %s cell_delay_ps %s setup_slow_ps %s" $pin_name $count \
+    [join $worst /] [join $delays /] [endpoint_slack $pin slow max]]
+}
+puts "HOLD cells_added [llength $inserted]"
+
+# Legalize the new cells
+# Fill goes first, so that the cells find room next to their pins. Every other cell is locked
+# while the placer runs. A site kept free on each side of a new cell leaves room for the router
+# to reach the pins of both.
+remove_fillers
+set_placement_padding -instances [get_cells $inserted] -left 1 -right 1
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $inserted [$inst getName]] < 0} {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach status $statuses {
+  lassign $status inst placement
+  $inst setPlacementStatus $placement
+}
+check_placement
+foreach name $inserted {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts [format "HOLD placed %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Neighbours routed again too
+# The router keeps the wires that it finds. On e07's database, wires of untouched nets over the
+# new cells left 12 shorts and 2 spacing markers that no pass removed. Every signal net with a pin
+# on a standard cell within HOLD_NEIGHBOUR_DISTANCE of a new cell is therefore routed again with
+# the cell's own nets.
+set distance [expr {round($::env(HOLD_NEIGHBOUR_DISTANCE) * $dbu)}]
+set areas {}
+foreach name $inserted {
+  set box [[$block findInst $name] getBBox]
+  lappend areas [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+    [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach area $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+puts "HOLD neighbour_nets $neighbours"
+
+# Route the touched nets again
+# The router can stop (DRT-1231) at a pin of a net that this stage did not touch. That net then
+# loses its wires too and the router runs again.
+proc route_nets {names {global 1}} {
+  set block [ord::get_db_block]
+  if {$global} {
+    global_route -start_incremental -allow_congestion
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$global} {
+    global_route -end_incremental -allow_congestion
+  }
+
+  set log_file $::env(LOG_DIR)/$::env(HOLD_LOG).log
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    } message]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "HOLD: detailed routing stopped in attempt $attempt: $message"
+    }
+    set channel [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        puts "HOLD no access point at $pin: [[$iterm getNet] getName] is routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+}
+
+# Signal nets at the router's markers
+proc marker_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+  }
+  close $report
+  return [dict keys $nets]
+}
+
+proc marker_count {} {
+  set count 0
+  set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
+  while {[gets $report line] >= 0} {
+    incr count [regexp {^violation type:} $line]
+  }
+  close $report
+  return $count
+}
+
+puts "HOLD nets_rerouted [dict size $touched]"
+route_nets [dict keys $touched]
+set markers [marker_count]
+puts "HOLD routing_markers_first_route $markers"
+
+# Markers left between a new route and an old one
+# The router does not move the old wire, so both nets of every marker are routed again.
+for {set round 1} {$markers > 0 && $round <= $::env(HOLD_REPAIR_ROUNDS)} {incr round} {
+  set nets [marker_nets]
+  puts "HOLD repair_round $round nets [llength $nets]"
+  route_nets $nets
+  set markers [marker_count]
+  puts "HOLD routing_markers_round_$round $markers"
+}
+
+# Every signal net routed again in its guides
+# Markers that survive the rounds above lie where the old wires leave the router no way round.
+# The detailed router then starts afresh from the guides that every net already has.
+if {$markers > 0} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  puts "HOLD every_signal_net [llength $nets]"
+  route_nets $nets 0
+  set markers [marker_count]
+}
+if {![design_is_routed]} {
+  error "HOLD: the design has unrouted nets"
+}
+puts "HOLD routing_markers $markers"
+
+# Fill, supplies and results
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_results
