@@ -59,8 +59,7 @@ $(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb eco/hold_extra
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt eco/hold_fix.tcl
 	rm -f $@
 	HOLD_DATABASE=6_0_io_eco HOLD_SDC=$(ECO_FUNC_SDC) HOLD_LISTS=$(abspath $<) HOLD_CELL=BUFx2_ASAP7_75t_L \
-		HOLD_MAX_CHAIN=4 HOLD_NEIGHBOUR_DISTANCE=1.0 HOLD_REPAIR_ROUNDS=2 \
-		HOLD_LOG=6_0_hold_fix \
+		HOLD_MAX_CHAIN=4 HOLD_LOG=6_0_hold_fix \
 		$(ECO_ORFS) run RUN_SCRIPT=eco/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null
 	grep "^HOLD" $(ECO_LOGS)/6_0_hold_fix.log | grep -v "^HOLD placed"
 	grep -Eq "^HOLD (nothing to repair|routing_markers 0$$)" $(ECO_LOGS)/6_0_hold_fix.log

@@ -155,44 +155,6 @@ foreach name $inserted {
   puts [format "HOLD placed %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Neighbours routed again too
-# The router keeps the wires that it finds. On e07's database, wires of untouched nets over the
-# new cells left 12 shorts and 2 spacing markers that no pass removed. Every signal net with a pin
-# on a standard cell within HOLD_NEIGHBOUR_DISTANCE of a new cell is therefore routed again with
-# the cell's own nets.
-set distance [expr {round($::env(HOLD_NEIGHBOUR_DISTANCE) * $dbu)}]
-set areas {}
-foreach name $inserted {
-  set box [[$block findInst $name] getBBox]
-  lappend areas [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
-    [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach area $areas {
-    lassign $area ax0 ay0 ax1 ay1
-    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] 1
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
-puts "HOLD neighbour_nets $neighbours"
-
 # Route the touched nets again
 # The router can stop (DRT-1231) at a pin of a net that this stage did not touch. That net then
 # loses its wires too and the router runs again.
@@ -236,27 +198,6 @@ proc route_nets {names {global 1}} {
   }
 }
 
-# Signal nets at the router's markers
-proc marker_nets {} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets $name 1
-          }
-        }
-      }
-    }
-  }
-  close $report
-  return [dict keys $nets]
-}
-
 proc marker_count {} {
   set count 0
   set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
@@ -270,21 +211,14 @@ proc marker_count {} {
 puts "HOLD nets_rerouted [dict size $touched]"
 route_nets [dict keys $touched]
 set markers [marker_count]
-puts "HOLD routing_markers_first_route $markers"
-
-# Markers left between a new route and an old one
-# The router does not move the old wire, so both nets of every marker are routed again.
-for {set round 1} {$markers > 0 && $round <= $::env(HOLD_REPAIR_ROUNDS)} {incr round} {
-  set nets [marker_nets]
-  puts "HOLD repair_round $round nets [llength $nets]"
-  route_nets $nets
-  set markers [marker_count]
-  puts "HOLD routing_markers_round_$round $markers"
-}
+puts "HOLD routing_markers_touched_nets $markers"
 
 # Every signal net routed again in its guides
-# Markers that survive the rounds above lie where the old wires leave the router no way round.
-# The detailed router then starts afresh from the guides that every net already has.
+# The router does not move an old wire. On e07's database, 14 markers between new and old wires
+# stayed through every pass, and through a second route of both nets of each marker, and routing
+# the neighbours' nets again as well left 1,204. Where markers are left, every signal net loses
+# its wires, and the router starts afresh from the guides that every net already has, as the
+# ECO's own route did.
 if {$markers > 0} {
   set nets {}
   foreach net [$block getNets] {
