@@ -156,13 +156,12 @@ foreach name $inserted {
 }
 
 # Route the touched nets again
-# The router can stop (DRT-1231) at a pin of a net that this stage did not touch. That net then
-# loses its wires too and the router runs again.
+# The global router routes only the nets without wires. Its incremental mode gave a regfile's
+# data net a guide over the macros on M6, across their VSS straps, which left four shorts that
+# no detailed pass removed. The detailed router can stop (DRT-1231) at a pin of a net that this
+# stage did not touch. That net then loses its wires too and the router runs again.
 proc route_nets {names {global 1}} {
   set block [ord::get_db_block]
-  if {$global} {
-    global_route -start_incremental -allow_congestion
-  }
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -170,7 +169,7 @@ proc route_nets {names {global 1}} {
     }
   }
   if {$global} {
-    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 30 -allow_congestion -verbose
   }
 
   set log_file $::env(LOG_DIR)/$::env(HOLD_LOG).log
@@ -208,17 +207,18 @@ proc marker_count {} {
   return $count
 }
 
+source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "HOLD nets_rerouted [dict size $touched]"
 route_nets [dict keys $touched]
 set markers [marker_count]
 puts "HOLD routing_markers_touched_nets $markers"
 
 # Every signal net routed again in its guides
-# The router does not move an old wire. On e07's database, 14 markers between new and old wires
-# stayed through every pass, and through a second route of both nets of each marker, and routing
-# the neighbours' nets again as well left 1,204. Where markers are left, every signal net loses
-# its wires, and the router starts afresh from the guides that every net already has, as the
-# ECO's own route did.
+# The router does not move an old wire. Where markers are left, every signal net loses its wires,
+# and the router starts afresh from the guides that every net already has, as the ECO's own
+# route did.
 if {$markers > 0} {
   set nets {}
   foreach net [$block getNets] {
