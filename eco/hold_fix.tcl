@@ -155,84 +155,67 @@ foreach name $inserted {
   puts [format "HOLD placed %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Route the touched nets again
-# The global router routes only the nets without wires. Its incremental mode gave a regfile's
-# data net a guide over the macros on M6, across their VSS straps, which left four shorts that
-# no detailed pass removed. The detailed router can stop (DRT-1231) at a pin of a net that this
-# stage did not touch. That net then loses its wires too and the router runs again.
-proc route_nets {names {global 1}} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  if {$global} {
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-  }
-
-  set log_file $::env(LOG_DIR)/$::env(HOLD_LOG).log
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } message]
-    if {!$failed} {
-      break
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error "HOLD: detailed routing stopped in attempt $attempt: $message"
-    }
-    set channel [open $log_file]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        puts "HOLD no access point at $pin: [[$iterm getNet] getName] is routed again"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-    }
-  }
-}
-
-proc marker_count {} {
-  set count 0
-  set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
-  while {[gets $report line] >= 0} {
-    incr count [regexp {^violation type:} $line]
-  }
-  close $report
-  return $count
-}
-
+# Guides for the touched nets
+# The global router routes only the nets without wires.
 source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-puts "HOLD nets_rerouted [dict size $touched]"
-route_nets [dict keys $touched]
-set markers [marker_count]
-puts "HOLD routing_markers_touched_nets $markers"
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "HOLD nets_with_new_guides [dict size $touched]"
+global_route -congestion_iterations 30 -allow_congestion -verbose
 
-# Every signal net routed again in its guides
-# The router does not move an old wire. Where markers are left, every signal net loses its wires,
-# and the router starts afresh from the guides that every net already has, as the ECO's own
-# route did.
-if {$markers > 0} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      lappend nets [$net getName]
+# Detailed route of every signal net in its guides
+# The detailed router does not move the wires that it finds. Routing only the touched nets, on
+# e07's database, left 14 to 30 markers between new and old wires that no pass removed, and
+# routing their neighbours' nets too left 1,204. Every signal net therefore loses its wires, and
+# the router starts afresh from the guides, as the ECO's own route did. Clock nets keep theirs.
+# The router can stop (DRT-1231) at a pin without an access point. That net then loses its wires
+# too and the router runs again.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
+  }
+}
+puts "HOLD nets_routed_again $routed"
+set log_file $::env(LOG_DIR)/$::env(HOLD_LOG).log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "HOLD: detailed routing stopped in attempt $attempt: $message"
+  }
+  set channel [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "HOLD no access point at $pin: [[$iterm getNet] getName] is routed again"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
     }
   }
-  puts "HOLD every_signal_net [llength $nets]"
-  route_nets $nets 0
-  set markers [marker_count]
 }
 if {![design_is_routed]} {
   error "HOLD: the design has unrouted nets"
 }
+set markers 0
+set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
+while {[gets $report line] >= 0} {
+  incr markers [regexp {^violation type:} $line]
+}
+close $report
 puts "HOLD routing_markers $markers"
 
 # Fill, supplies and results
