@@ -7,10 +7,10 @@ before design began. Rows R1 to R7 are from the review of the architecture, rows
 a second review of the plan, which found gaps in the ordering rules, and rows M1 to M3 from the
 model checking of the pipeline. Rows C1 to C5 are from the review of the clock structure that
 replaced the stock tree after run r05, rows V1 to V7 from the review of r05's sign-off
-results, and rows E1 to E7 from the review of the plan of the I/O ECO, on the base revision of
-run r07. Each fix now stands in the
-interface document or the specification. The last column names the testbench case or the run that
-covers it.
+results, rows E1 to E7 from the review of the plan of the I/O ECO, on the base revision of
+run r07, and rows F1 to F5 from the review of release 1.0. Each fix now stands in the interface
+document or the specification, or for rows F1 to F5 in the ECO's flow and the integration notes.
+The last column names the testbench case or the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,67 @@ covers it.
      - The count covers cells with signal pins only (53,872 in the base), and fill is counted
        apart.
      - ``make eco-count``.
+   * - F1
+     - Release 1.0 ran the scan shift, four-state reset, utilization and SLVT checks on the base's
+       final netlist only. The ECO adds 336 cells, buffers on scan paths among them, and routes
+       every signal net again, so a broken chain or an unknown control output in ``dmm_eco`` would
+       ship unseen, and its SLVT share (0.4%) was only the flow's count.
+     - Medium
+     - ``make signoff`` runs the four checks on the ECO's final netlist and database. The chain
+       list is the base's, traced through the buffers that the ECO added.
+     - Steps ``eco-scan-shift``, ``eco-xstate-gates``, ``eco-utilization`` and ``eco-vt-share``
+       of ``make signoff``. On run e08 they pass: SCAN PASS for 8 chains, XSTATE PASS, 53.3% with
+       0 floorplan rules failed, SLVT 0.4%. Not yet run in a release run.
+   * - F2
+     - The integration notes said that the clock tree, macros, outline and every other pin stay
+       the same, which reads as a metal-only change. ``dmm_eco`` adds 336 cells, resizes 279 and
+       moves 270, places fill again and routes every signal net again on M2 to M7, so every mask
+       up to M7 changes (run e07).
+     - Medium
+     - The integration notes give the layers that the ECO changes and what it keeps, and state
+       that every signal path was signed off again.
+     - Integration notes, section Masks of the ECO revision, with the figures of
+       ``make eco-count`` in run e07.
+   * - F3
+     - The results of release 1.0 gave 98.1 mW at the workload (r07) as one figure. Sign-off's
+       power of each instance sums to 65.1 mW, and the 98.1 mW adds the 33.0 mW of SRAM power
+       assumed for IR. The 14 macros draw 47.8 mW of the 65.1 mW, because the typical-only models
+       charge 1.345 pJ on every clock edge whether or not the macro is enabled, so every bank
+       reads 2.43 to 2.45 mW at any access rate.
+     - Low
+     - The integration notes give the power of each revision by group (macros, clock network,
+       registers, other logic, leakage) and mark the macro share as an estimate that rests on the
+       model.
+     - ``scripts/power_breakdown.py`` on the sign-off outputs of r07 and e07 (integration notes,
+       section Power).
+   * - F4
+     - The ``make signoff`` of release 1.0 ran on a clone whose base had been built at commit
+       3850e64, so it did not show that the release's inputs build both revisions from a clean
+       checkout.
+     - Medium
+     - A clean ``make signoff`` at 1b6e130, which has the design inputs of 6415610, took
+       1 h 52 min: 53 min for the base, 40 min for the ECO and 19 min for the views, sign-off
+       and own checks. It ended in 14 passed and 1 failed, SIGNOFF PASS for ``dmm`` (29 passed,
+       lock and record included) and SIGNOFF OPEN for ``dmm_eco`` (open: slack, the listed hold
+       row), as release 1.0 states. The release run of 1.1 starts from an empty build folder at
+       the release commit.
+     - The clean run at 1b6e130. The release run of 1.1 has not been made (README, Release 1.1).
+   * - F5
+     - ``scan_in[2]`` to the scan input of
+       ``u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]$_DFF_P_`` misses hold by 10.0 ps
+       at SS, 5.8 ps at TT and 6.1 ps at FF in both modes (run e07). Hold repair at global route
+       read it at +20 ps, because the estimate gives every wire about 0.23 fF/um while this
+       input's two nets, in the sparse lowest rows, extract at 0.09 and 0.16 fF/um. The flop is
+       clocked 59 ps after the register from which the port budget counts.
+     - Medium
+     - A hold stage after detailed routing in ``make eco``. Hold is timed on extracted parasitics
+       in both modes at both corners, each in a session of its own, and each endpoint below the
+       flow's margin gets one or two delay cells next to its pin. Only the new cells are
+       legalized. Every signal net is then routed again in its guides, since the changed nets
+       alone left markers that the router did not remove, and the stage fails if an endpoint
+       still misses when it is timed again.
+     - Run e08: SIGNOFF PASS, hold +8.2 ps at FF and +26.1 ps at SS in both modes, 51 delay
+       cells.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

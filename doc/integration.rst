@@ -10,7 +10,8 @@ Two revisions ship. The base revision ``dmm`` has the read responses on the west
 south edge. The ECO revision ``dmm_eco`` moves them to the east third, where the relocated port of
 the operand network lands, and is timed to tighter port budgets. The clock tree, the macros, the
 outline, the read latency and every other pin are the same in both, and ``dmm_eco`` is equivalent
-to the frozen RTL. Which one is used depends on the operand network's floorplan.
+to the frozen RTL. Its cells and signal wires differ on every layer up to M7, though (see
+`Masks of the ECO revision`_). Which one is used depends on the operand network's floorplan.
 
 Pins
 ----
@@ -99,6 +100,46 @@ next to its register, strong repeaters about every 80 um and its port buffer und
 and runs east at its register's height before it turns down to the pin. The exact positions of
 each revision are in its pin table and its LEF (``make views`` and ``make views-eco``).
 
+Masks of the ECO revision
+-------------------------
+
+Although the boundary changes only at the response pins, ``dmm_eco`` is a full-mask revision of
+``dmm`` and not a metal fix. The ECO changes cells in the base layers and routes every signal net
+again, so every layer from the base layers to M7 differs from ``dmm``. The figures below are from
+run e08 (``make eco-count``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layers
+     - ``dmm_eco`` against ``dmm``
+   * - Base layers
+     - 387 cells added (51 of them the hold stage's delay cells), 279 resized and 270 moved. Fill is removed and placed again over the
+       whole die.
+   * - M1
+     - The pins of the added, resized and moved cells, and the vias by which every signal net
+       reaches its cell pins
+   * - M2 to M7 and their vias
+     - Every signal net routed again, on the flow's signal layers (up to M7 in the flow settings,
+       from the kit's lowest signal layer, M2)
+   * - M8, M9
+     - Unchanged. The power grid is the same as in ``dmm`` on every layer
+
+The clock tree's cells and their placement, the 14 macros, the outline and every pin other than
+the 130 response pins are unchanged (sign-off frozen check and ``make eco-count``). The clock nets
+were not routed again, but the detailed router made short detours on eight of the 1,001 clock
+nets, 1.3 um of wire in all against 12,683 um of clock wire (a comparison of the clock nets in the
+final DEFs of r07 and e07).
+
+No signal path of ``dmm_eco`` keeps the wires of ``dmm``, so none keeps its timing either. Every
+signal path was timed and signed off again on the ECO's own extraction. In run e07 setup was met
+at SS and hold missed at one of 10,620 endpoints. The hold stage that follows the ECO's route
+(run e08) adds 51 delay cells, one or two at each of 50 endpoints, and routes every signal net
+again in its guides, because the detailed router could not route the changed nets alone on the
+routed database without markers. With it, the ECO changes 675 instances against the base
+(387 added, 279 resized, 270 moved), of 1,077 allowed.
+
 Port timing
 -----------
 
@@ -134,7 +175,7 @@ outputs to drive 10 fF.
 
 ``clk`` runs at 850 MHz (``core_clk``) in operation and at 100 MHz (``scan_clk``) in scan shift.
 ``rst_n`` is asynchronous and is synchronized inside the block, and ``scan_en`` is static in
-operation. The clock tree is the same in both revisions, and the ECO kept its wires.
+operation. The clock tree is the same in both revisions (see `Masks of the ECO revision`_).
 
 Measured at the boundary
 ------------------------
@@ -168,24 +209,102 @@ the group against the revision's own budgets.
    * - Status output setup slack at SS (ps)
      - met (sign-off)
      - +397.3
+   * - Worst hold slack, SS / FF (ps)
+     - +7.0 / +1.9 (sign-off)
+     - -10.0 / -6.1 (sign-off, one endpoint)
    * - Power at the workload, TT (mW, estimate)
-     - 98.1
-     - 99.0
+     - 98.1 (sign-off, see `Power`_)
+     - 99.0 (sign-off)
    * - Static IR drop, worst rail
      - 2.12%
      - 2.12%
 
+The ``dmm_eco`` column is run e07, the ECO of release 1.0. Run e08, the ECO with its hold stage,
+gives +168.3 ps for the responses, +147.9 ps for the step bus and +386.6 ps for the status
+outputs at SS, +0.4 ps of setup, hold +26.1 ps at SS and +8.2 ps at FF, 99.0 mW and 2.12%.
+
 Open items
 ----------
 
-- ``dmm_eco`` is not signed off. One endpoint misses hold in both modes at every corner
-  (-10.0 ps at SS, -6.1 ps at FF): ``scan_in[2]`` into the scan input of a tag flop. In operation
-  ``scan_en`` is 0 and the scan input is not selected, but the check stands. The fix is a delay
-  cell on that net after detailed routing.
-- The base's margins are thin: setup +1.9 ps at SS and skew 76.6 ps of 80 at SS (run r07).
-- The SRAM macros have typical views only, so every timing and power figure through them is an
-  estimate, and so are the Liberty models of both revisions.
-- The mode ``shift`` timing models are written with ``scan_en`` free (see Hand-off views).
+The items below were open at release 1.0. The third column gives their state after run e08, the
+ECO with its hold stage, whose figures are not yet those of a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Release 1.0
+     - After run e08
+   * - Hold at ``scan_in[2]`` in ``dmm_eco``
+     - Open. The path into the scan input of a tag flop misses by 10.0 ps at SS, 5.8 ps at TT and
+       6.1 ps at FF in both modes (run e07). In operation ``scan_en`` is 0 and the scan input is
+       not selected, but in scan shift the first flop of chain 2 can take the new bit. With the
+       views of 1.0 the chip must give ``scan_in[2]`` at least 10.0 ps of delay outside the
+       block, where the budget's minimum is 0 ps.
+     - Closed by the ECO's hold stage. Worst hold +26.1 ps at SS, +16.8 ps at TT and +8.2 ps at
+       FF in both modes, ``scan_in[2]`` +39.1 ps at SS and +18.4 ps at FF
+   * - Sign-off of ``dmm_eco``
+     - SIGNOFF OPEN, with the hold miss as its one pending row
+     - SIGNOFF PASS, with no pending row. Setup is down to +0.4 ps at SS (+2.6 ps in e07),
+       since the hold stage routes every signal net again
+   * - Scan shift, four-state reset, utilization and SLVT share of ``dmm_eco``
+     - Checked on the base only. The ECO's SLVT share (0.4%) is the flow's count.
+     - Checked on the ECO's final netlist and database in ``make signoff``. All pass: 8 chains
+       shift, no unknown control output, 53.3% utilization, 0.4% SLVT
+   * - Margins of ``dmm``
+     - Setup +1.9 ps at SS, skew 76.6 ps of 80 ps at SS (run r07)
+     - Unchanged, since the base does not change
+   * - SRAM models
+     - Typical views only, so every timing and power figure through the macros is an estimate,
+       and so are the Liberty models of both revisions
+     - Unchanged
+   * - Mode ``shift`` timing models
+     - Written with ``scan_en`` free (see `Hand-off views`_)
+     - Unchanged
+
+Changes after release 1.0
+-------------------------
+
+Release 1.1 will change ``dmm_eco`` only, and it has not been made. A hold stage now follows the
+ECO's detailed route. It times hold on extracted parasitics in both modes at both corners, puts
+delay cells next to the pin of each endpoint below the flow's 10 ps margin, legalizes only the
+new cells and routes every signal net again in its guides (run e08).
+
+The base revision ``dmm`` does not change. Its RTL, flow and settings are those of 1.0, and its
+database and views are those of run r07. A clean release run will build it again, and its
+figures must then equal r07's. The views of the two revisions will change as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - View
+     - ``dmm``
+     - ``dmm_eco``
+   * - ``dmm.gds``
+     - Unchanged
+     - Changes, with the delay cells and their nets
+   * - ``dmm.v``
+     - Unchanged
+     - Changes, with the delay cells
+   * - ``dmm_slow.spef`` and the like
+     - Unchanged
+     - Changes, extracted again
+   * - ``dmm_func_slow.lib`` and the like
+     - Unchanged
+     - Changes, timed again on the new parasitics, with the delay cells on the path of
+       ``scan_in[2]``
+   * - ``dmm_func.sdc``, ``dmm_shift.sdc``
+     - Unchanged
+     - Same constraints. The reference register for the port budgets is chosen again from the
+       new extraction and can differ from 1.0's
+   * - ``dmm.lef``, ``dmm_pins.txt``
+     - Unchanged
+     - Unchanged, since the outline and the pins do not move again
+   * - ``dmm_sram_power.txt``
+     - Unchanged
+     - Unchanged
 
 Reset
 -----
@@ -228,6 +347,68 @@ The SRAM power assumed for the IR analysis is given below. Both figures are esti
 The macros have only a typical timing view, which is timed with a 10% derate. Every timing and
 power figure that rests on the macros is therefore an estimate, and the hand-off Liberty of the
 block carries the same limitation.
+
+The power at the workload is given below by group, from sign-off's power of each instance at TT
+in mode ``func`` (``scripts/power_breakdown.py`` on the sign-off outputs of runs r07 and e08). The
+clock network is every cell between ``clk`` and the clock pins, traced in the final netlist, which
+gives the 501 clock tree buffers and the 499 clock gates. Registers are the 4,525 scan flops, and
+other logic is every other standard cell. Fill, decap and tap cells draw nothing in these models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Group
+     - ``dmm``, r07 (mW)
+     - Leakage (mW)
+     - ``dmm_eco``, e08 (mW)
+     - Leakage (mW)
+   * - Macros (14)
+     - 47.80
+     - 1.805
+     - 47.79
+     - 1.805
+   * - of which banks (8)
+     - 19.50
+     - 1.031
+     - 19.50
+     - 1.031
+   * - of which buffer macros (6)
+     - 28.29
+     - 0.773
+     - 28.30
+     - 0.773
+   * - Clock network (1,000 cells)
+     - 3.12
+     - 0.003
+     - 3.12
+     - 0.003
+   * - Registers (4,525)
+     - 2.41
+     - 0.013
+     - 2.41
+     - 0.013
+   * - Other logic
+     - 11.76
+     - 0.054
+     - 12.69
+     - 0.056
+   * - Total
+     - 65.08
+     - 1.874
+     - 66.01
+     - 1.876
+
+Sign-off's power figure (98.1 mW for r07 and 99.0 mW for e08) is 33.0 mW higher in both
+revisions, because sign-off adds the SRAM power assumed for the IR analysis (above) to each
+macro's own figure. The ECO's extra 0.93 mW is in the other logic, in the buffers and inverters
+that it added or resized.
+
+The macro share, 73% of the table for r07 and 72% for e08, rests on the typical-only SRAM models
+and is an estimate. Their clock pins are charged 1.345 pJ on every edge whether or not the macro
+is enabled, so each bank draws 2.43 to 2.45 mW and each buffer macro, which has two clock pins,
+4.71 to 4.73 mW, whatever its access rate. Each macro also leaks 0.129 mW, which makes 1.81 of the
+block's 1.87 mW of leakage.
 
 Scan
 ----

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run of each level (r07 for ``dmm``, e07 for
+the main figures of the last whole sign-off run of each level (r07 for ``dmm``, e08 for
 ``dmm_eco``), written by a sign-off run with ``SIGNOFF_FLAGS=--record``. ``dmm_final.png`` is the routed
-layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e07, and ``dmm_clock_r06.png``
+layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, and ``dmm_clock_r06.png``
 the clock tree of r06 and r07. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
@@ -161,5 +161,12 @@ changed against the base (at most 1,077).
      - +2.6 (sign-off)
      - 0
      - 624
+   * - `e08 <e08-post-route-hold.rst>`_
+     - r07, from e07's route
+     - GDS and whole sign-off run, hold stage after detailed routing (seven routing trials)
+     - +168.3 (extracted)
+     - +0.4 (sign-off)
+     - 0
+     - 675
 
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610.

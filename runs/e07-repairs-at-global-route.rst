@@ -115,3 +115,12 @@ Not done
 - The scan shift, four-state reset, utilization and SLVT checks of the project were run on the
   base only. The ECO adds and moves no register and changes no scan connection, and the SLVT share
   above is the flow's count on the ECO database.
+
+Correction
+----------
+
+The cause given above for the hold miss does not hold. The routed wires of ``scan_in[2]`` are as
+long as their guides and as in r07; what changed is their capacitance, which the flow's estimate
+puts at about 0.23 fF/um and the extraction at 0.09 and 0.16 fF/um in the sparse lowest rows.
+The clock nets also did not keep every wire: the router made short detours on eight of them
+(1.3 um in all). Both are measured in the record of run e08.

@@ -18,16 +18,16 @@ dmm,wire_length_um,749298
 dmm_eco,bench_drain_clocks,178
 dmm_eco,bench_reads_per_clock,2
 dmm_eco,bench_writes_per_clock,1
-dmm_eco,cell_area_um2,7285.51
+dmm_eco,cell_area_um2,7289.23
 dmm_eco,core_area_um2,27601.7
 dmm_eco,die_area_um2,29561.2
 dmm_eco,excepted_endpoints,4
 dmm_eco,exceptions,6
-dmm_eco,hold_slack_ns,-0.009989
+dmm_eco,hold_slack_ns,0.008183
 dmm_eco,max_delays_ns,0.588
 dmm_eco,period_ns,1.176
-dmm_eco,power_mw,99.0024
-dmm_eco,setup_slack_ns,0.002568
+dmm_eco,power_mw,99.0085
+dmm_eco,setup_slack_ns,0.000443
 dmm_eco,synth_cells,48034
 dmm_eco,timed_endpoints,21532
-dmm_eco,wire_length_um,779241
+dmm_eco,wire_length_um,779311

@@ -13,7 +13,7 @@ edge. The ECO revision `dmm_eco` moves them to the east third and meets tighter 
 is made by a script from the base's final database, with the same RTL, clock tree, macros,
 outline and other pins.
 
-| Base revision `dmm` (run r07) | ECO revision `dmm_eco` (run e07) |
+| Base revision `dmm` (run r07) | ECO revision `dmm_eco` (run e08) |
 |---|---|
 | ![Base revision](runs/dmm_final.png) | ![ECO revision](runs/dmm_eco_final.png) |
 
@@ -22,11 +22,16 @@ outline and other pins.
 (specification, section RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um
 (27,602 um2), die 380.16 x 77.76 um (29,561 um2).
 
-`dmm_eco` is not signed off. Its whole sign-off run (run e07, `runs/e07-repairs-at-global-route.rst`)
-passed every check but hold, where one scan input misses by 10.0 ps at SS and 6.1 ps at FF; the
-miss stands in `signoff/pending`. The responses meet their 650 ps budget with 169.0 ps to spare,
-the ECO changed 624 instances (1.16% of the base's 53,872, against 2%), and it is equivalent to
-the frozen RTL.
+`dmm_eco` passes a whole sign-off run (SIGNOFF PASS, run e08, `runs/e08-post-route-hold.rst`).
+Run e07 had left it open on one scan input, 10.0 ps short of hold at SS. `make eco` now has a hold
+stage after detailed routing, which times hold on the extraction in both modes at both corners,
+puts delay cells at the 50 endpoints below the flow's 10 ps margin and routes every signal net
+again in its guides. Run e08 is that stage on e07's routed database, whose script (commit
+201785e) builds the same database before the stage. Hold is now +8.2 ps at FF and +26.1 ps at SS,
+setup +0.4 ps at SS, the responses meet their 650 ps budget with 168.3 ps to spare, the ECO
+changes 675 instances (1.25% of the base's 53,872, against 2%), and it is equivalent to the
+frozen RTL. Release 1.1, a clean `make signoff` of both revisions at one commit, has not been
+made yet (below).
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
@@ -34,51 +39,62 @@ The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 Figures name the run and the commit of the flow or script that made them. The base's sign-off
 figures come from the whole sign-off run on the GDS of r07, of the frozen RTL, and the ECO's from
-the whole sign-off run on the GDS of e07.
+the whole sign-off run on the GDS of e08.
 
-| Target | Specification | `dmm` (r07, 5f4c96c) | `dmm_eco` (e07, 6415610) |
+| Target | Specification | `dmm` (r07, 5f4c96c) | `dmm_eco` (e08, 201785e) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not signed off: one hold endpoint misses (below) |
-| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off) | met (sign-off), +2.6 ps in the flow's extraction |
-| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | -10.0 ps at SS, -5.8 at TT, -6.1 at FF, one endpoint (`scan_in[2]` to a tag flop's scan input), in both modes |
-| Step bus input budget | 530 ps (`dmm`), 590 ps (`dmm_eco`) outside | met (sign-off) | met, +148.3 ps at SS (final report) |
-| Read-response output budget | 470 ps (`dmm`), 650 ps (`dmm_eco`) outside | met (sign-off) | met, +169.0 ps at SS (final report) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off) | +0.4 ps (sign-off) |
+| Hold, every mode and corner | no violation | +1.9 ps at FF, +7.0 ps at SS (sign-off) | +8.2 ps at FF, +16.8 at TT, +26.1 at SS, both modes (sign-off); `scan_in[2]` +18.4 at FF, +39.1 at SS (-6.1 and -10.0 in e07) |
+| Step bus input budget | 530 ps (`dmm`), 590 ps (`dmm_eco`) outside | met (sign-off) | met, +147.9 ps at SS (final report) |
+| Read-response output budget | 470 ps (`dmm`), 650 ps (`dmm_eco`) outside | met (sign-off) | met, +168.3 ps at SS (final report) |
 | Response pins | west third (`dmm`), east third (`dmm_eco`) of the south edge | x = 73.212 to 122.748 um | x = 254.844 to 304.380 um, order kept (`make eco-count`) |
-| ECO instances added, removed, resized or moved | at most 2% of the base's 53,872 (1,077) | | 624 (1.16%): 336 added, 279 resized, 270 moved, no macro (`make eco-count`) |
+| ECO instances added, removed, resized or moved | at most 2% of the base's 53,872 (1,077) | | 675 (1.25%): 387 added (51 of them delay cells of the hold stage), 279 resized, 270 moved, no macro (`make eco-count`) |
 | Equivalence to the frozen RTL | equivalent | pass (sign-off) | pass (sign-off, with the base's synthesis) |
 | Frozen clock tree, macros, outline, other pins | unchanged | | pass (sign-off frozen; `make eco-count`) |
 | Read latency | 6 clocks or fewer | 5 clocks | 5 clocks (equivalent netlist) |
 | Sustained rate | 2 reads and 1 write per clock | 2.0 and 1.0 (bench `workload`) | same RTL |
 | Drain of a full epoch | within 256 clocks | 178 clocks (workload), 256 at the rule's bound | same RTL |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist | 54,194 in the final netlist |
-| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | as `dmm` |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized; 53,858 in the final netlist | 54,245 in the final netlist |
+| Starting utilization | 50% | 49.8% (scan netlist of the frozen RTL over the core); 53% final | 53.3% final (`make eco-utilization`) |
 | Core outline | 5:1 strip | 375.84 x 73.44 um, die 380.16 x 77.76 um (r04, fb00677) | unchanged |
-| SLVT share | at most 25% of cells | 0.3% | 0.4% |
-| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF, both modes | 72.5 ps at SS, 50.3 ps at FF (`make eco-skew`, mode func) |
-| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | 41.1 ps (sign-off) |
+| SLVT share | at most 25% of cells | 0.3% | 0.4% (`make eco-vt-share`) |
+| Clock skew over every register | at most 80 ps | 76.6 ps at SS, 53.3 ps at FF, both modes | 71.7 ps at SS, 49.8 ps at FF, both modes (`make eco-skew`) |
+| Clock slew at register pins | at most 60 ps at TT | 41.7 ps (sign-off) | 41.9 ps (sign-off) |
 | Static IR drop | 3% per rail | 2.12% (sign-off) | 2.12% (sign-off) |
 | Power at the workload | | 98.1 mW (sign-off estimate) | 99.0 mW (sign-off estimate) |
 | Global route overflow | none | 0 | 0 |
-| Detailed route | no marker | none after eight passes | none after six passes |
+| Detailed route | no marker | none after eight passes | none after eight passes of the hold stage's route |
 | DRC, LVS | clean | both pass (sign-off) | both pass (sign-off) |
 | Placed setup before routing | WNS no worse than -59 ps | -75.0 ps (r06, 30d105a); +0.1 ps after the clock tree's repair | |
-| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | same chains |
-| Four-state reset | no unknown control output | none on the RTL and on the final netlist | |
+| Scan shift | every chain | 8 chains of 565 to 566 flops shift and match the chain list | the same 8 chains, traced through 382 buffers, shift (`make eco-scan-shift`) |
+| Four-state reset | no unknown control output | none on the RTL and on the final netlist | none on the final netlist (`make eco-xstate-gates`) |
 | Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and of control mutants caught, 100% of lines and branches | same RTL and bench |
 
-`dmm` is signed off. `dmm_eco` is not: its one hold miss stands in `signoff/pending` with its
-figure and cause, and the fix (a delay cell on that input's net after detailed routing) is the
-next work. The scan shift, four-state reset, utilization and SLVT checks run on the base; the ECO
-changes no register or scan connection, and its SLVT share is counted from its netlist.
+Both revisions are signed off, `dmm` in run r07 and `dmm_eco` in run e08. The ECO's setup
+margin is thin (+0.4 ps at SS, after +2.6 ps in e07), because the hold stage routes every signal
+net again. The detailed router left 14 to 30 markers between new and old wires whenever only the
+changed nets were routed on the routed database, so the stage does not route incrementally as
+planned (`runs/e08-post-route-hold.rst`). The scan shift, four-state reset, utilization and SLVT
+checks run on both revisions in `make signoff`.
 
 ## Release 1.0
 
 Release 1.0 is commit 6415610, with both revisions. `make signoff` at that commit, on a clone
 whose base had been built from a clean checkout, built the ECO revision on it and ran every step
 in 96 minutes: 14 passed and 1 failed. `dmm` ended in SIGNOFF PASS. `dmm_eco` failed on its hold
-miss, now listed in `signoff/pending`, and on its missing recorded figures, now in
-`runs/signoff.csv` (`runs/release-1.0.rst`). CI passed on 6415610 (7 of 7 steps) and on 3ad056b,
+miss, which commit a01f02b listed in `signoff/pending` until run e08 closed it, and on its
+missing recorded figures (`runs/release-1.0.rst`). CI passed on 6415610 (7 of 7 steps) and on 3ad056b,
 which adds the early sign-off of `dmm_eco` (8 of 8).
+
+## Release 1.1
+
+Release 1.1 is to be a clean `make signoff` of both revisions at one commit, with the hold stage.
+It has not been made. Three runs from an empty build folder were started at commits e569896,
+fb72f0d and 99f8ba0 and stopped during the base's flow, each time because a trial of the hold
+stage on e07's database showed that the stage would fail, and a fourth, at 201785e, was stopped
+because it could not end within the session. From the stage times of the trials we expect a
+clean run to take about 2 h 50 min, within the 5 hours allowed. The figures of `dmm_eco` above come from run e08, not from a release run.
 
 ## Building and testing
 
@@ -106,8 +122,9 @@ Other targets:
 | `make own-checks-selftest` | Each own check run on a planted bad input, which it must fail |
 | `make views` | Hand-off views of the base's final database under `build/views/dmm` |
 | `make route-repair` | The repair of the routed database's shorts tried in run r06b, which is not part of the flow |
-| `make eco` | The I/O ECO revision `dmm_eco` from the base's final database, under `build/eco`, with its instance count |
+| `make eco` | The I/O ECO revision `dmm_eco` from the base's final database, under `build/eco`: pins, drivers and routing, the hold stage after detailed routing, and its instance count |
 | `make views-eco`, `make signoff-dmm-eco`, `make eco-skew` | The ECO revision's hand-off views under `build/views/dmm_eco`, its sign-off run and its skew check |
+| `make eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share` | The scan shift, four-state reset, floorplan and utilization, and SLVT checks on the ECO revision |
 | `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on it, the views of both, `signoff run` on `dmm` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
