@@ -229,3 +229,10 @@ Not run on e08: the hand-off views (``make views-eco``) and a clean ``make signo
 starts from e07's routed database, which the ECO's script of commit 201785e rebuilds unchanged
 (the script differs only in the name of the database that it writes), but that was not shown by
 a run at that commit.
+
+The ECO's own checks were seen to fail on bad inputs before they ran on e08: a missing netlist or
+database stops each of the four, an ECO netlist with two scan inputs swapped in chain 3 does not
+trace (``scan_bench: FAIL``), one flop's scan enable tied low gives ``SCAN FAIL: 1 of 8 chains do
+not shift``, ``u_commit.drain_busy`` fed from its own output gives ``XSTATE FAIL``, a netlist with
+26 of 100 cells SLVT gives ``FAIL vt_share: SLVT 26.0%``, and the base's database fails the
+floorplan rules with the responses expected in the east third (``pins_south_east_third``).
