@@ -71,7 +71,9 @@ the whole sign-off run on the GDS of e08.
 | Four-state reset | no unknown control output | none on the RTL and on the final netlist | none on the final netlist (`make eco-xstate-gates`) |
 | Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and of control mutants caught, 100% of lines and branches | same RTL and bench |
 
-Both revisions are signed off, `dmm` in run r07 and `dmm_eco` in run e08. The ECO's setup
+Both revisions pass a whole sign-off run, `dmm` in the clean `make signoff` of run r07 and
+`dmm_eco` in run e08. The design counts as signed off only when one clean `make signoff` gives
+SIGNOFF PASS for both with every own check passing, which release 1.1 is to show. The ECO's setup
 margin is thin (+0.4 ps at SS, after +2.6 ps in e07), because the hold stage routes every signal
 net again. The detailed router left 14 to 30 markers between new and old wires whenever only the
 changed nets were routed on the routed database, so the stage does not route incrementally as
@@ -94,7 +96,8 @@ It has not been made. Three runs from an empty build folder were started at comm
 fb72f0d and 99f8ba0 and stopped during the base's flow, each time because a trial of the hold
 stage on e07's database showed that the stage would fail, and a fourth, at 201785e, was stopped
 because it could not end within the session. From the stage times of the trials we expect a
-clean run to take about 2 h 50 min, within the 5 hours allowed. The figures of `dmm_eco` above come from run e08, not from a release run.
+clean run to take about 2 h 50 min, within the 5 hours allowed. The figures of `dmm_eco` above
+come from run e08, not from a release run.
 
 ## Building and testing
 
