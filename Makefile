@@ -32,3 +32,4 @@ include flow/views.mk
 include flow/signoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/meco.mk

@@ -244,6 +244,25 @@ cycle that caused it and appears five clocks after it, in the same cycle as that
      - Strobe, while the draining epoch has pending entries
      - t+5
 
+The revisions ``dmm_meco`` and ``dmm_eco`` of release 1.2 hold ``stat_overrun`` instead of
+pulsing it, and the base revision ``dmm`` keeps the pulse. The held flag rises in the same cycle
+as the pulse and stays 1 until a configuration packet clears it, whatever map entry the packet
+sets. ``step_wr_config`` without ``step_wr_valid`` is no packet and clears nothing. Reset clears
+the flag as it clears every status output (see `Reset`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Held ``stat_overrun``
+   * - Overrun of a strobe presented in cycle s
+     - 1 from cycle s+5
+   * - Configuration packet presented in cycle t
+     - 0 from cycle t+2
+   * - Packet presented in cycle t, overrun of a strobe presented in cycle t-3
+     - 1, the overrun wins
+
 Schedule rules
 --------------
 
