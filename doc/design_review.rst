@@ -277,8 +277,8 @@ The last column names the testbench case or the run that covers it.
      - ``make signoff`` runs the four checks on the ECO's final netlist and database. The chain
        list is the base's, traced through the buffers that the ECO added.
      - Steps ``eco-scan-shift``, ``eco-xstate-gates``, ``eco-utilization`` and ``eco-vt-share``
-       of ``make signoff``. On run e08 they pass: SCAN PASS for 8 chains, XSTATE PASS, 53.3% with
-       0 floorplan rules failed, SLVT 0.4%. Not yet run in a release run.
+       of ``make signoff``. They pass on run e08 and in the release run of 1.1 (1ffab6a): SCAN
+       PASS for 8 chains, XSTATE PASS, 53.3% with 0 floorplan rules failed, SLVT 0.4%.
    * - F2
      - The integration notes said that the clock tree, macros, outline and every other pin stay
        the same, which reads as a metal-only change. ``dmm_eco`` adds 336 cells, resizes 279 and
@@ -312,7 +312,9 @@ The last column names the testbench case or the run that covers it.
        lock and record included) and SIGNOFF OPEN for ``dmm_eco`` (open: slack, the listed hold
        row), as release 1.0 states. The release run of 1.1 starts from an empty build folder at
        the release commit.
-     - The clean run at 1b6e130. The release run of 1.1 has not been made (README, Release 1.1).
+     - The clean run at 1b6e130, and the release run of 1.1: ``make signoff`` from an empty build
+       folder at 1ffab6a, 266 minutes, 19 passed and 0 failed, SIGNOFF PASS for ``dmm`` and
+       ``dmm_eco`` (README, Release 1.1).
    * - F5
      - ``scan_in[2]`` to the scan input of
        ``u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]$_DFF_P_`` misses hold by 10.0 ps

@@ -106,7 +106,7 @@ Masks of the ECO revision
 Although the boundary changes only at the response pins, ``dmm_eco`` is a full-mask revision of
 ``dmm`` and not a metal fix. The ECO changes cells in the base layers and routes every signal net
 again, so every layer from the base layers to M7 differs from ``dmm``. The figures below are from
-run e08 (``make eco-count``).
+``make eco-count`` in run e08 and in the release run of 1.1, which gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -189,29 +189,29 @@ the group against the revision's own budgets.
    :widths: 40 30 30
 
    * - Figure
-     - ``dmm`` (run r07)
-     - ``dmm_eco`` (run e07)
+     - ``dmm`` (release 1.1, = r07)
+     - ``dmm_eco`` (release 1.1, = e08)
    * - Insertion delay, SS / FF (ps)
      - 449.4 / 288.0
-     - 459.5 / 295.7
+     - 460.0 / 296.1
    * - Skew over every register, SS / FF (ps)
      - 76.6 / 53.3
-     - 72.5 / 50.3
+     - 71.7 / 49.8
    * - Response output setup slack at SS (ps)
      - met (sign-off)
-     - +169.0
+     - +168.3
    * - Response output hold slack at FF (ps)
      - met (sign-off)
      - +103.4
    * - Step bus input setup slack at SS (ps)
      - met (sign-off)
-     - +148.3
+     - +147.9
    * - Status output setup slack at SS (ps)
      - met (sign-off)
-     - +397.3
+     - +386.6
    * - Worst hold slack, SS / FF (ps)
      - +7.0 / +1.9 (sign-off)
-     - -10.0 / -6.1 (sign-off, one endpoint)
+     - +26.1 / +8.2 (sign-off)
    * - Power at the workload, TT (mW, estimate)
      - 98.1 (sign-off, see `Power`_)
      - 99.0 (sign-off)
@@ -219,15 +219,15 @@ the group against the revision's own budgets.
      - 2.12%
      - 2.12%
 
-The ``dmm_eco`` column is run e07, the ECO of release 1.0. Run e08, the ECO with its hold stage,
-gives +168.3 ps for the responses, +147.9 ps for the step bus and +386.6 ps for the status
-outputs at SS, +0.4 ps of setup, hold +26.1 ps at SS and +8.2 ps at FF, 99.0 mW and 2.12%.
+Both columns are the release run of 1.1 (commit 1ffab6a), whose final netlists equal those of
+runs r07 and e08. In release 1.0 the ECO's column was run e07, with hold at -10.0 ps at SS and
+-6.1 ps at FF at one endpoint, the responses at +169.0 ps and skew 72.5 ps at SS.
 
 Open items
 ----------
 
-The items below were open at release 1.0. The third column gives their state after run e08, the
-ECO with its hold stage, whose figures are not yet those of a release run.
+The items below were open at release 1.0. The third column gives their state in release 1.1,
+from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ ECO with its hold stage, whose figures are not yet those of a release run.
 
    * - Item
      - Release 1.0
-     - After run e08
+     - Release 1.1
    * - Hold at ``scan_in[2]`` in ``dmm_eco``
      - Open. The path into the scan input of a tag flop misses by 10.0 ps at SS, 5.8 ps at TT and
        6.1 ps at FF in both modes (run e07). In operation ``scan_en`` is 0 and the scan input is
@@ -253,8 +253,9 @@ ECO with its hold stage, whose figures are not yet those of a release run.
      - Checked on the ECO's final netlist and database in ``make signoff``. All pass: 8 chains
        shift, no unknown control output, 53.3% utilization, 0.4% SLVT
    * - Margins of ``dmm``
-     - Setup +1.9 ps at SS, skew 76.6 ps of 80 ps at SS (run r07)
-     - Unchanged, since the base does not change
+     - Setup +1.9 ps at SS, hold +1.9 ps at FF, skew 76.6 ps of 80 ps at SS, clock nets on the
+       default routing rule (run r07)
+     - Unchanged, since the base does not change. They are left to the next revision of the base
    * - SRAM models
      - Typical views only, so every timing and power figure through the macros is an estimate,
        and so are the Liberty models of both revisions
@@ -263,17 +264,18 @@ ECO with its hold stage, whose figures are not yet those of a release run.
      - Written with ``scan_en`` free (see `Hand-off views`_)
      - Unchanged
 
-Changes after release 1.0
--------------------------
+Changes in release 1.1
+----------------------
 
-Release 1.1 will change ``dmm_eco`` only, and it has not been made. A hold stage now follows the
-ECO's detailed route. It times hold on extracted parasitics in both modes at both corners, puts
-delay cells next to the pin of each endpoint below the flow's 10 ps margin, legalizes only the
-new cells and routes every signal net again in its guides (run e08).
+Release 1.1 changes ``dmm_eco`` only. A hold stage now follows the ECO's detailed route. It times
+hold on extracted parasitics in both modes at both corners, puts 51 delay cells next to the pins
+of the 50 endpoints below the flow's 10 ps margin, legalizes only the new cells and routes every
+signal net again in its guides. This closes the hold miss of 1.0 at ``scan_in[2]``, and the chip
+no longer needs to delay that input.
 
-The base revision ``dmm`` does not change. Its RTL, flow and settings are those of 1.0, and its
-database and views are those of run r07. A clean release run will build it again, and its
-figures must then equal r07's. The views of the two revisions will change as follows.
+The base revision ``dmm`` does not change. Its RTL, flow and settings are those of 1.0, and the
+release run rebuilt its database from an empty folder with a final netlist equal to r07's, so
+its views are those of 1.0. The views of the two revisions change as follows.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,7 @@ figures must then equal r07's. The views of the two revisions will change as fol
      - ``dmm_eco``
    * - ``dmm.gds``
      - Unchanged
-     - Changes, with the delay cells and their nets
+     - Changes, with the delay cells and every signal net's new route
    * - ``dmm.v``
      - Unchanged
      - Changes, with the delay cells
@@ -294,7 +296,7 @@ figures must then equal r07's. The views of the two revisions will change as fol
    * - ``dmm_func_slow.lib`` and the like
      - Unchanged
      - Changes, timed again on the new parasitics, with the delay cells on the path of
-       ``scan_in[2]``
+       ``scan_in[2]`` among others
    * - ``dmm_func.sdc``, ``dmm_shift.sdc``
      - Unchanged
      - Same constraints. The reference register for the port budgets is chosen again from the

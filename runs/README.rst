@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run of each level (r07 for ``dmm``, e08 for
-``dmm_eco``), written by a sign-off run with ``SIGNOFF_FLAGS=--record``. ``dmm_final.png`` is the routed
+the main figures of the last whole sign-off run of each level, written by the release run of 1.1
+with ``SIGNOFF_FLAGS=--record`` and equal to those of r07 (``dmm``) and e08 (``dmm_eco``). ``dmm_final.png`` is the routed
 layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, and ``dmm_clock_r06.png``
 the clock tree of r06 and r07. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
@@ -169,4 +169,6 @@ changed against the base (at most 1,077).
      - 0
      - 675
 
-`release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610.
+`release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
+<release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from
+an empty build folder, which ended in SIGNOFF PASS for both.

@@ -17,31 +17,33 @@ outline and other pins.
 |---|---|
 | ![Base revision](runs/dmm_final.png) | ![ECO revision](runs/dmm_eco_final.png) |
 
-`dmm` is signed off: `make signoff` ends in SIGNOFF PASS for it with every own check passing
-(run r07, `runs/r07-ten-route-passes.rst`). RTL freeze is declared at commit 33407f4
+Both revisions are signed off in release 1.1 (commit 1ffab6a): one clean `make signoff` from an
+empty build folder built both and ended in SIGNOFF PASS for `dmm` and for `dmm_eco`, with every
+own check passing (`runs/release-1.1.rst`). RTL freeze is declared at commit 33407f4
 (specification, section RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um
 (27,602 um2), die 380.16 x 77.76 um (29,561 um2).
 
-`dmm_eco` passes a whole sign-off run (SIGNOFF PASS, run e08, `runs/e08-post-route-hold.rst`).
-Run e07 had left it open on one scan input, 10.0 ps short of hold at SS. `make eco` now has a hold
+Run e07, the ECO of release 1.0, had left `dmm_eco` open on one scan input, 10.0 ps short of
+hold at SS. `make eco` now has a hold
 stage after detailed routing, which times hold on the extraction in both modes at both corners,
 puts delay cells at the 50 endpoints below the flow's 10 ps margin and routes every signal net
-again in its guides. Run e08 is that stage on e07's routed database, whose script (commit
-201785e) builds the same database before the stage. Hold is now +8.2 ps at FF and +26.1 ps at SS,
+again in its guides. Run e08 is that stage on e07's routed database
+(`runs/e08-post-route-hold.rst`), and the release run built the same database from scratch. Hold is now +8.2 ps at FF and +26.1 ps at SS,
 setup +0.4 ps at SS, the responses meet their 650 ps budget with 168.3 ps to spare, the ECO
 changes 675 instances (1.25% of the base's 53,872, against 2%), and it is equivalent to the
-frozen RTL. Release 1.1, a clean `make signoff` of both revisions at one commit, has not been
-made yet (below).
+frozen RTL.
 
 The design is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures name the run and the commit of the flow or script that made them. The base's sign-off
-figures come from the whole sign-off run on the GDS of r07, of the frozen RTL, and the ECO's from
-the whole sign-off run on the GDS of e08.
+Figures name the run and the commit of the flow or script that made them. The release run of
+1.1 at 1ffab6a rebuilt both revisions from an empty build folder, and its final netlists are byte
+for byte those of runs r07 (`dmm`, flow of 5f4c96c) and e08 (`dmm_eco`, script of 201785e), so
+each figure below is that of the release run and of the named run alike. Sign-off figures come
+from the release run's sign-off of each GDS.
 
-| Target | Specification | `dmm` (r07, 5f4c96c) | `dmm_eco` (e08, 201785e) |
+| Target | Specification | `dmm` (release 1.1 at 1ffab6a, = r07) | `dmm_eco` (release 1.1 at 1ffab6a, = e08) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Core clock, setup at SS 0.63 V 100 C | 1176 ps, WNS >= 0 | +1.9 ps (sign-off) | +0.4 ps (sign-off) |
@@ -71,14 +73,14 @@ the whole sign-off run on the GDS of e08.
 | Four-state reset | no unknown control output | none on the RTL and on the final netlist | none on the final netlist (`make eco-xstate-gates`) |
 | Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and of control mutants caught, 100% of lines and branches | same RTL and bench |
 
-Both revisions pass a whole sign-off run, `dmm` in the clean `make signoff` of run r07 and
-`dmm_eco` in run e08. The design counts as signed off only when one clean `make signoff` gives
-SIGNOFF PASS for both with every own check passing, which release 1.1 is to show. The ECO's setup
+Both revisions pass in one clean `make signoff`, the release run of 1.1. The ECO's setup
 margin is thin (+0.4 ps at SS, after +2.6 ps in e07), because the hold stage routes every signal
 net again. The detailed router left 14 to 30 markers between new and old wires whenever only the
 changed nets were routed on the routed database, so the stage does not route incrementally as
 planned (`runs/e08-post-route-hold.rst`). The scan shift, four-state reset, utilization and SLVT
-checks run on both revisions in `make signoff`.
+checks run on both revisions in `make signoff`. The base's margins stay thin in 1.1, as in 1.0:
+setup +1.9 ps at SS, hold +1.9 ps at FF, skew 76.6 of 80 ps at SS, and the clock nets on the
+default routing rule. They are open items of the next revision of the base.
 
 ## Release 1.0
 
@@ -91,13 +93,21 @@ which adds the early sign-off of `dmm_eco` (8 of 8).
 
 ## Release 1.1
 
-Release 1.1 is to be a clean `make signoff` of both revisions at one commit, with the hold stage.
-It has not been made. Three runs from an empty build folder were started at commits e569896,
-fb72f0d and 99f8ba0 and stopped during the base's flow, each time because a trial of the hold
-stage on e07's database showed that the stage would fail, and a fourth, at 201785e, was stopped
-because it could not end within the session. From the stage times of the trials we expect a
-clean run to take about 2 h 50 min, within the 5 hours allowed. The figures of `dmm_eco` above
-come from run e08, not from a release run.
+Release 1.1 is commit 1ffab6a, with both revisions. `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone at that commit, with `build/` a link to an empty folder, built the base to GDS, the
+ECO with its hold stage on it and the views of both, and ran `signoff run` on each level and every
+own check in 266 minutes, against 5 hours allowed: 19 passed, 0 failed, SIGNOFF PASS for `dmm`
+(27 passed) and for `dmm_eco` (28 passed). `runs/signoff.csv` is the file that run recorded, and
+`signoff/pending` is empty. The stage times are in `runs/release-1.1.rst`: synthesis 4.6 min,
+floorplan 2.8, placement 12.0, clock tree 10.6, global route 11.4, detailed route 53.3, finish
+10.2, ECO 134.3 (I/O ECO script 66.2, hold stage 58.5, finish 9.6), and views, sign-off and own
+checks 27.3. Trial runs shared the machine during most of it, so the routing stages ran slower
+than on a quiet machine. Four earlier release runs, at e569896, fb72f0d, 99f8ba0 and 201785e,
+were stopped before they ended.
+
+Against 1.0, release 1.1 changes `dmm_eco` only: its hold stage adds 51 delay cells and routes
+every signal net again, which closes the hold miss of 1.0. The base's RTL, flow, database and
+views are those of 1.0. The integration notes list what changes for the chip.
 
 ## Building and testing
 
