@@ -299,6 +299,138 @@ repairs of the flow's global route stage run again, on the ECO's constraints.
      - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Near ``clk``, below the macro row
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a late logic change needs new metal masks only. They stand
+in 33 equal groups on a grid over the row space, placed after global placement and before the
+scan chains are stitched. Each group holds these LVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - Per group
+     - Typical use
+   * - INVx1
+     - 3
+     - Polarity, the true output of a spare flop, the select of a 2:1 mux
+   * - BUFx2
+     - 2
+     - Repeaters on a new wire
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - A term added to an enable or a status condition
+   * - AOI21x1, OAI21x1, AO21x1, OA21x2
+     - 1 each
+     - A set, hold or clear term in a next state
+   * - AO22x1
+     - 1
+     - A 2:1 mux with an inverter, since the library has no mux cell
+   * - XOR2x2
+     - 1
+     - A compare or parity bit
+   * - SDFHx1
+     - 2
+     - A new register, in the scan chains
+   * - TIELOx1
+     - 1
+     - Holds every spare input of the group low
+
+The mix follows from the changes that can come late in this block: a status bit that is held or
+cleared differently, a term added to an enable or a next state, a compare bit, and a wire from one
+part of the strip to another. Holding ``stat_overrun`` until the next configuration packet
+(Carnallite-DMM interface document, section Status outputs) is an example. It changes only the next
+state of the existing register, which becomes
+``~reset & (overrun_s3 | (stat_overrun & ~config_valid_s0))``. The register's QN gives
+``~stat_overrun``, so the held term is a NOR2 of QN and ``config_valid_s0``, and the new D is an
+AO21 of that term, the inverted reset and the present D. That takes a NOR2, an AO21 and an
+inverter beside the register, which in run r07's placement stands at x = 123 um near the south
+edge. ``config_valid_s0`` comes from its S0 register at the north edge of the centre gap, about
+150 um of wire away, which takes a buffer or two from the groups on the way. A change that needs
+a new register takes a spare flop, which has only a QN output like every SDFH, and an inverter
+where the true output is needed. A change of a whole data path, such as a 64-bit mux, is beyond
+the spares and needs a new revision.
+
+The sizes are those that synthesis uses, x1 and x2, since the flow bars the xp and x1p sizes. A
+group has 17 spare cells and a tie in 2.11 um2, laid out over four cell rows about 2.4 um wide
+with two free sites between cells, which is the detailed placer's padding. The 33 groups hold 561
+spare cells and 33 ties in 69.8 um2. That is 1.2% of the customer's estimate of 48,000 cells, 1.0%
+of the standard-cell area of run r07's placement (6,972 um2) and 0.25% of the core.
+
+Grid
+~~~~
+
+The groups stand in rows 22 um apart, the first 5 um above the south core edge, where it clears
+the 3.24 um band that is kept for the ECO's port buffers. Within a row the groups are 40 um apart,
+and every other row is shifted by 20 um. Distances here are measured along x and y, as a new wire
+runs. A point between two rows is then at most 40/4 + 22/2 = 21 um from the centre of a group. A
+cell at the south core edge is at most 20 + 5 = 25 um away, and one at the north edge at most
+20 + 2.4 um. Grid points up to half a pitch outside the core are kept, so that both ends of the
+strip have their groups.
+
+A group goes to the place nearest its grid point where cell rows run under the whole group and no
+macro, blockage or tap overlaps it. The floorplan has already cut the rows back by the macro
+halos, and the pin channels between facing macros carry soft blockages, which keep them for the
+macro pins. A grid point that finds no such place within its own grid cell (40 x 22 um) lies over
+a bank, and its group is dropped, because a group moved farther would stand beside a neighbour.
+Grid points over the gaps between bank pairs and over the buffer macros move into the gaps and
+under the buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 12 52
+
+   * - Row
+     - Above the core edge
+     - Groups
+     - Place
+   * - 1
+     - 5 um
+     - 10
+     - Cell band, the whole strip
+   * - 2
+     - 27 um
+     - 10
+     - Cell band, under the macro row
+   * - 3
+     - 49 um
+     - 7
+     - Centre gap (3), gaps between bank pairs (2), under the buffer macros (2)
+   * - 4
+     - 71 um
+     - 6
+     - Centre gap (4), gaps between bank pairs (2)
+
+Every logic cell outside the pin channels must lie within 25 um of the centre of a group on the
+placed database. The pin channels hold no group. Their cells, a few hundred ties and buffers of
+the macro pins, lie up to about 40 um from a group, and a change on a macro pin is made at the
+other end of its wire.
+
+Scan, clock and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are in the scan chains. Their SE is on ``scan_en`` and their D is tied low, and
+the scan stitch takes them into the chains by location with every other flop, so the 66 spare
+flops lengthen each chain by about eight. A spare flop that a change takes into use is then
+scan-tested with no change to the chains or their order, and an unused one shifts like any
+other flop and captures 0. Their clock pins are on the core clock ahead of every
+gate, so the clock tree takes them with the ungated flops under its leaf buffers, and the skew
+over every register includes them. No spare clock gate is provided, so a new register with an
+enable takes it as a mux in front of D, from an AO22 and an inverter.
+
+The spare logic cells, the ties and the tie nets are dont_touch, so repair and buffering leave
+them alone. The spare flops cannot be, because the scan stitch and the clock tree connect them
+after they are made, and the database refuses a connection to a dont_touch instance. They keep
+their size because the flow bars every SDF cell from sizing. The outputs of the spare logic cells
+are left open, which sign-off's structure and equivalence checks accept without a listing.
+
+Every spare instance is named ``spare_N_KIND_I`` (``spare_3_nor2_0``, say), and the tie net of
+group N is ``spare_N_tie_low``. An ECO takes the cells of the nearest group, clears their
+dont_touch and that of the tie net, moves their inputs from the tie net to the new nets and leaves
+every cell in its place. The tie keeps holding the inputs that are left.
+
 Clocking
 --------
 
@@ -343,6 +475,22 @@ Every flop thus sits behind the same number of stages, but the stages differ in 
 After the tree is placed, sizing balances it at SS: each tap against the median arrival of all
 flops, and each lower buffer or gate against its parent's mean, one size step at a time, until all
 are within 4 ps. A sub-tree that is still early at the smallest size gets a BUFx2 in front of it.
+
+The estimate that balances the tree is not the routed tree. On r07's routed database the tree ran
+24 to 48 ps later than the estimate at SS, most in the middle of the strip, which took the skew
+from 47.5 ps at the tree step to 76.6 ps. About 32 to 40 ps of it came from the trunk and spine,
+which were routed at minimum spacing on M6 among the signal wires, so coupling gave the middle
+spine net 48.2 fF against 32.2 fF estimated. Two steps of the flow address this from the next
+revision of the base on (run r08):
+
+- The trunk and spine nets are routed on a double-spacing rule on M2 to M7
+  (``create_ndr -spacing {M2:M7 *2}``, assigned before global routing). A bare number in
+  ``create_ndr`` is read as microns, which is why the rule of r06 took no value.
+- After detailed routing, the clock tree's cells are balanced against the extracted clock nets.
+  The latest registers' path is walked from the root, and a tree cell is swapped from LVT to its
+  SLVT twin where that makes the latest registers earlier without making any register earlier
+  than the earliest, or setup at SS or hold at FF worse. An SLVT twin has the same footprint and
+  pins, so the routing stays as it is. The step stops at 30 ps of skew at SS or after 100 swaps.
 
 The macro clocks arrive with the flops, not early. A lead built from gate delay is about twice as
 large at SS as at FF, so the 30 ps at FF that would cover the macros' 50 ps input hold costs about

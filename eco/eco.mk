@@ -69,9 +69,16 @@ $(ECO_RESULTS)/6_1_fill_hold.txt: $(ECO_RESULTS)/6_1_fill.odb
 	$(call ECO_HOLD_PLAN,6_1_fill)
 	awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END { exit failed }' $@
 
+# Clock balance of the base only
+# The ECO keeps the base's clock tree, whose balance swaps are already in the base's final
+# database, so its list of clock swaps is empty.
+$(ECO_RESULTS)/6_0_clock_swaps.txt:
+	@mkdir -p $(@D)
+	: > $@
+
 # Setup ECO, as in the base flow: the swaps are found on an extracted copy of the routed database
 # and applied before the final report (flow/eco_plan.tcl and flow/eco.tcl)
-$(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb flow/eco_plan.tcl
+$(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_clock_swaps.txt flow/eco_plan.tcl
 	ln -sf 6_1_fill.odb $(ECO_RESULTS)/5_route.odb
 	ln -sf 6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null

@@ -2,36 +2,37 @@
 #
 # Sourced by the flow before the final report (PRE_FINAL_REPORT_TCL), on the routed and filled
 # database, which has never been extracted and so still holds the patches of detailed routing.
-# The list comes from flow/eco_plan.tcl, one instance and its new master per line. A line that
-# names no instance or no master, or an instance whose master has another footprint, stops the
-# flow.
+# The lists come from flow/clock_balance.tcl and flow/eco_plan.tcl, one instance and its new
+# master per line, and the clock swaps go first. A line that names no instance or no master, or an
+# instance whose master has another footprint, stops the flow.
 
-set list_file $::env(RESULTS_DIR)/6_0_eco_swaps.txt
-if {![file exists $list_file]} {
-  error "ECO: $list_file is missing"
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
-set applied 0
-set in [open $list_file r]
-while {[gets $in line] >= 0} {
-  if {[llength $line] != 2} {
-    error "ECO: cannot parse '$line'"
+foreach list_file [list $::env(RESULTS_DIR)/6_0_clock_swaps.txt $::env(RESULTS_DIR)/6_0_eco_swaps.txt] {
+  if {![file exists $list_file]} {
+    error "ECO: $list_file is missing"
   }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "ECO: no instance or master for '$line'"
+  set applied 0
+  set in [open $list_file r]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2} {
+      error "ECO: cannot parse '$line'"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO: no instance or master for '$line'"
+    }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "ECO: $master_name has another footprint than [$old getName] at $name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO: the swap at '$line' failed"
+    }
+    incr applied
   }
-  set old [$inst getMaster]
-  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-    error "ECO: $master_name has another footprint than [$old getName] at $name"
-  }
-  if {![$inst swapMaster $master]} {
-    error "ECO: the swap at '$line' failed"
-  }
-  incr applied
+  close $in
+  puts "ECO applied $applied swaps from [file tail $list_file]"
 }
-close $in
-puts "ECO applied $applied swaps from [file tail $list_file]"

@@ -24,6 +24,14 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 
+# Clock swaps of flow/clock_balance.tcl first, so that setup is repaired on the balanced tree
+set in [open $::env(RESULTS_DIR)/6_0_clock_swaps.txt r]
+while {[gets $in line] >= 0} {
+  lassign $line name master_name
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
+}
+close $in
+
 proc eco_figures {label} {
   puts [format "ECO %s setup_wns_ps %.1f tns_ps %.1f failing %d hold_wns_fast_ps %.1f" $label \
     [worst_slack -corner slow -max] \
@@ -175,7 +183,7 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 set out [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt.new w]
 foreach name [lsort [dict keys $swapped]] {
   lassign [dict get $swapped $name] inst old
-  puts $out "$name [get_property [lindex [get_lib_cells -of_objects $inst] 0] name]"
+  puts $out [list $name [get_property [lindex [get_lib_cells -of_objects $inst] 0] name]]
 }
 close $out
 file rename -force $::env(RESULTS_DIR)/6_0_eco_swaps.txt.new $::env(RESULTS_DIR)/6_0_eco_swaps.txt

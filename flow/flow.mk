@@ -57,9 +57,9 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py f
 		|| { tail -5 $(FLOW_LOGS)/2_0_floorplan.log; exit 1; }
 	$(ORFS) do-floorplan
 
-# Global and detailed placement, with the scan chains stitched in between
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_pre.tcl \
-		$(FLOW_SETTINGS)/Placement.txt
+# Global and detailed placement, with the spare cells placed and the scan chains stitched in between
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/spares.tcl \
+		flow/scan_stitch.tcl flow/detail_place_pre.tcl $(FLOW_SETTINGS)/Placement.txt
 	$(ORFS) do-place
 
 $(FLOW_LOGS)/3_6_report_place.log: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
@@ -81,7 +81,8 @@ $(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.t
 	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=4_2_report_clock > /dev/null
 	grep "^REPORT" $@
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl $(FLOW_SETTINGS)/Global_route.txt
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl flow/clock_ndr.tcl \
+		$(FLOW_SETTINGS)/Global_route.txt
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
@@ -96,16 +97,26 @@ route-repair: $(FLOW_RESULTS)/5_route.odb flow/route_extract.tcl flow/route_repa
 	grep "^REPAIR" $(FLOW_LOGS)/5_4_repair.log
 	test -f $(FLOW_RESULTS)/5_4_repair.odb
 
+# Clock balance: LVT to SLVT swaps of clock tree cells from the extracted arrivals, found in a
+# session that extracts the routed database and writes none
+$(FLOW_RESULTS)/6_0_clock_swaps.txt: $(FLOW_RESULTS)/5_route.odb flow/clock_balance.tcl $(FLOW_SETTINGS)/Finish.txt
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/clock_balance.tcl RUN_LOG_NAME_STEM=6_0_clock_balance > /dev/null
+	grep "^CLOCK [a-z]* arrival\|^CLOCK swaps" $(FLOW_LOGS)/6_0_clock_balance.log
+	test -f $@
+
 # Setup ECO: the swaps are found in a session that extracts the routed database and writes none,
-# and applied before the final report to the database that was never extracted
-$(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/5_route.odb flow/eco_plan.tcl $(FLOW_SETTINGS)/Finish.txt
+# and applied before the final report to the database that was never extracted. The clock swaps
+# are applied first in both.
+$(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_clock_swaps.txt flow/eco_plan.tcl \
+		$(FLOW_SETTINGS)/Finish.txt
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
 	grep "^ECO" $(FLOW_LOGS)/6_0_eco_plan.log
 	test -f $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
-		$(FLOW_SETTINGS)/Finish.txt
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_clock_swaps.txt \
+		$(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl $(FLOW_SETTINGS)/Finish.txt
 	$(ORFS) do-finish do-gds
 	grep "^ECO" $(FLOW_LOGS)/6_report.log
 

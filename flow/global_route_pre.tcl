@@ -18,3 +18,6 @@ set_global_routing_layer_adjustment M7 0.15
 # in r05, 8 pins ended over the 320 ps limit at SS, the worst at 345 ps. The flow clears
 # SLEW_MARGIN before this stage, so it is set here.
 set ::env(SLEW_MARGIN) 10
+
+# Clock trunk and spine on a double-spacing rule
+source $::env(FLOW_SCRIPTS)/clock_ndr.tcl

@@ -95,6 +95,16 @@ standard-cell area without macros, taps or fill.
      - 0
      - 0 after eight passes
      - as r06
+   * - `r08 <r08-spares-and-clock-trials.rst>`_
+     - see record
+     - trials at 4 threads: spare cells through global route, the clock rule through two detailed
+       passes, the clock balance on r07's routed database
+     - -0.7 after global route repair (spares)
+     -
+     - +1.0 at FF after the balance (r07)
+     - 0
+     - not routed whole
+     - 7,042 after placement (spares)
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on, each from the final
 database of a base run. Slack here is from the ECO script's log at global route, or from the

@@ -109,6 +109,18 @@ Against 1.0, release 1.1 changes `dmm_eco` only: its hold stage adds 51 delay ce
 every signal net again, which closes the hold miss of 1.0. The base's RTL, flow, database and
 views are those of 1.0. The integration notes list what changes for the chip.
 
+## Next revision of the base
+
+The base flow at the head of the repository is that of the next revision of `dmm`, and has not
+been signed off: it places 561 spare cells in 33 groups after global placement (specification,
+section Spare cells), routes the clock trunk and spine on a double-spacing rule, and balances the
+routed clock tree by LVT to SLVT swaps of its cells (specification, section Clocking). The trials
+that decided them are in `runs/r08-spares-and-clock-trials.rst`. The revision `dmm_meco`, a
+metal-only ECO on those spares that holds `stat_overrun` until a configuration packet, exists so
+far as a patch to a copy of the frozen sources with its bench (`make meco-source meco-bench`);
+its ECO script is not written. Release 1.1 stays buildable at 1ffab6a, and its figures above are
+those of that commit.
+
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the sign-off command, which judges every
@@ -138,6 +150,7 @@ Other targets:
 | `make eco` | The I/O ECO revision `dmm_eco` from the base's final database, under `build/eco`: pins, drivers and routing, the hold stage after detailed routing, and its instance count |
 | `make views-eco`, `make signoff-dmm-eco`, `make eco-skew` | The ECO revision's hand-off views under `build/views/dmm_eco`, its sign-off run and its skew check |
 | `make eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share` | The scan shift, four-state reset, floorplan and utilization, and SLVT checks on the ECO revision |
+| `make meco-source`, `make meco-bench`, `make meco-function` | The patched copy of the frozen sources for `dmm_meco` under `build/meco/source`, its bench, and its bench, coverage and mutants through `signoff run` |
 | `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on it, the views of both, `signoff run` on `dmm` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
