@@ -8,8 +8,11 @@ a second review of the plan, which found gaps in the ordering rules, and rows M1
 model checking of the pipeline. Rows C1 to C5 are from the review of the clock structure that
 replaced the stock tree after run r05, rows V1 to V7 from the review of r05's sign-off
 results, rows E1 to E7 from the review of the plan of the I/O ECO, on the base revision of
-run r07, and rows F1 to F5 from the review of release 1.0. Each fix now stands in the interface
-document or the specification, or for rows F1 to F5 in the ECO's flow and the integration notes.
+run r07, rows F1 to F5 from the review of release 1.0, and rows N1 to N12 from the review of the
+spare plan and the plan of the metal-only change of ``dmm_meco``, made before its ECO script was
+written, on the spare trial of run r08. Each fix now stands in the interface document or the
+specification, or for rows F1 to F5 in the ECO's flow and the integration notes. Rows N1 to N12
+are covered by checks of runs still to be made, which is said in each.
 The last column names the testbench case or the run that covers it.
 
 .. list-table::
@@ -331,6 +334,94 @@ The last column names the testbench case or the run that covers it.
        still misses when it is timed again.
      - Run e08: SIGNOFF PASS, hold +8.2 ps at FF and +26.1 ps at SS in both modes, 51 delay
        cells.
+   * - N1
+     - The [frozen] start of ``dmm_meco`` is the base's final database. In r07 it holds no spare
+       cell, and the spares exist only in the r08 trial up to global route. ``dmm_eco`` names the
+       same start, so a base rebuilt with spares also moves its reference.
+     - High
+     - The next base revision, with spares, is signed off first and ``dmm_meco`` starts from its
+       final database. In release 1.2 ``dmm_eco`` starts from ``dmm_meco``'s final database and
+       its [frozen] table names that.
+     - Frozen check of ``dmm_meco`` (no cell added, moved or resized), not yet run.
+   * - N2
+     - The 131.5 um branch from the QN of ``config_valid_s0`` to the AOI21 breaks the 320 ps slew
+       limit at SS without a buffer: 392.5 ps at the AOI21's A2 and about 366 ps at the QN and at
+       the QN's other loads (placement estimate on the r08 trial). Setup alone passes with
+       698.7 ps.
+     - High
+     - A spare BUFx2 of the group nearest the register's QN (5.1 um away on the trial) is part of
+       the change. A2's slew is then 195 ps, setup slack 735.8 ps at SS.
+     - Specification, Held overrun flag in revision dmm_meco. Sign-off electrical and slack on
+       ``dmm_meco``, not yet run.
+   * - N3
+     - The first plan added a spare NOR2 with a new reset tap and left the old NOR2 with an
+       unloaded output.
+     - Medium
+     - The old NOR2 stays the register's D driver and keeps its reset input. Only its other input
+       moves to the AOI21's output, 17.9 um away, so the reset and D nets are not touched and one
+       spare is saved.
+     - Specification, Held overrun flag in revision dmm_meco.
+   * - N4
+     - Nothing checks that the change stays on M1 to M4, since [frozen] lists no ``layers``. In
+       r07 the QN net of ``config_valid_s0`` already uses M5.
+     - Medium
+     - Only the touched nets are routed again, through the centre gap on M3 and M4 where no
+       macro stands. [frozen] lists the layers that stay, M6 to M9 and their vias, and M5 if the
+       router keeps that net's M5 wire.
+     - Frozen check of ``dmm_meco`` with ``layers``, not yet run.
+   * - N5
+     - The base's final database already holds the clock balance swaps, the setup swaps and the
+       fill. A finish step run again in the ECO could change a cell and break the base layers or
+       the clock tree.
+     - Medium
+     - The ECO starts from the final database as it is and runs no repair, clock balance, hold
+       stage or fill.
+     - Frozen check of ``dmm_meco``, not yet run.
+   * - N6
+     - The requirements keep the I/O ECO equivalent to the frozen RTL, while the revision for
+       release 1.2 gives ``dmm_eco`` the held flag too.
+     - Medium
+     - In release 1.2 ``dmm_eco`` is built on ``dmm_meco`` and is equivalent to the patched RTL,
+       which differs from the frozen RTL only in ``stat_overrun``. This is a departure that the
+       README and the integration notes state with release 1.2.
+     - Equivalence of ``dmm_eco`` with the patched RTL's synthesis, not yet run.
+   * - N7
+     - Hold on the new nets. The shortest new path (QN of ``overrun_s3``, INV, AOI21, NOR2, D) has
+       116.4 ps at SS and 54.2 ps at FF, against 56.8 and 23.9 ps today, and the flag's own loop
+       116.2 ps at SS. The two registers' clocks differ by 3.5 ps (SS) and 1.6 ps (FF).
+     - Low
+     - None needed.
+     - Sign-off slack on ``dmm_meco``, not yet run.
+   * - N8
+     - With the buffer, the ``stat_overrun`` port's slack falls from 508.0 to 473.4 ps and the
+       address map's clock gate enable from 605.3 to 597.9 ps.
+     - Low
+     - None needed.
+     - Sign-off slack on ``dmm_meco``, not yet run.
+   * - N9
+     - The specification gave two cell sets for the change and placed the register and the wire
+       roughly (x = 123 um, 150 um; 124.2 um and about 131 um on the trial).
+     - Low
+     - One description, in the section Held overrun flag in revision dmm_meco.
+     - Specification.
+   * - N10
+     - The patched RTL's synthesis may rename the flag register, and no rule yet builds it.
+     - Low
+     - A synthesis rule for the patched copy that keeps the flops' names, and a read of the
+       equivalence check's points.txt.
+     - Equivalence of ``dmm_meco``, not yet run.
+   * - N11
+     - Scan. The flag register keeps its SI and SE, no spare flop is used, and the chains keep
+       574 flops. The 66 unused spare flops always capture 0.
+     - Low
+     - The chain list stays as it is. The spare flops' faults count as tied in any fault figure.
+     - Scan shift check on ``dmm_meco``'s netlist, not yet run.
+   * - N12
+     - The checks of ``dmm_meco`` in make did not include the four-state and scan shift checks.
+     - Low
+     - Four-state and scan shift on the patched RTL and on ``dmm_meco``'s final netlist join its
+       steps of ``make signoff``.
+     - Not yet written.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

@@ -340,18 +340,10 @@ scan chains are stitched. Each group holds these LVT cells:
 
 The mix follows from the changes that can come late in this block: a status bit that is held or
 cleared differently, a term added to an enable or a next state, a compare bit, and a wire from one
-part of the strip to another. Holding ``stat_overrun`` until the next configuration packet
-(Carnallite-DMM interface document, section Status outputs) is an example. It changes only the next
-state of the existing register, which becomes
-``~reset & (overrun_s3 | (stat_overrun & ~config_valid_s0))``. The register's QN gives
-``~stat_overrun``, so the held term is a NOR2 of QN and ``config_valid_s0``, and the new D is an
-AO21 of that term, the inverted reset and the present D. That takes a NOR2, an AO21 and an
-inverter beside the register, which in run r07's placement stands at x = 123 um near the south
-edge. ``config_valid_s0`` comes from its S0 register at the north edge of the centre gap, about
-150 um of wire away, which takes a buffer or two from the groups on the way. A change that needs
-a new register takes a spare flop, which has only a QN output like every SDFH, and an inverter
-where the true output is needed. A change of a whole data path, such as a 64-bit mux, is beyond
-the spares and needs a new revision.
+part of the strip to another. The first such change, the held ``stat_overrun`` of revision
+``dmm_meco``, is described below. A change that needs a new register takes a spare flop, which has
+only a QN output like every SDFH, and an inverter where the true output is needed. A change of a
+whole data path, such as a 64-bit mux, is beyond the spares and needs a new revision.
 
 The sizes are those that synthesis uses, x1 and x2, since the flow bars the xp and x1p sizes. A
 group has 17 spare cells and a tie in 2.11 um2, laid out over four cell rows about 2.4 um wide
@@ -430,6 +422,53 @@ Every spare instance is named ``spare_N_KIND_I`` (``spare_3_nor2_0``, say), and 
 group N is ``spare_N_tie_low``. An ECO takes the cells of the nearest group, clears their
 dont_touch and that of the tie net, moves their inputs from the tie net to the new nets and leaves
 every cell in its place. The tie keeps holding the inputs that are left.
+
+Held overrun flag in revision dmm_meco
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``dmm_meco`` holds ``stat_overrun`` until a configuration packet (interface document,
+section Status outputs). It is made on the routed database of ``dmm`` by a script that uses spare
+cells and metal only. The register ``stat_overrun`` stays the same register, and only its next
+state changes:
+
+``stat_overrun <= ~reset & (overrun_s3 | (stat_overrun & ~config_valid_s0))``
+
+The base netlist has every term of it. Each register has only QN, so the netlist carries
+``~overrun_s3`` (QN of ``overrun_s3``), ``~config_valid_s0`` (QN of ``config_valid_s0``, at the
+north edge of the centre gap) and ``stat_overrun`` itself (the inverter from the flag's QN that
+drives the port buffer). Today the register's D comes from a NOR2 of ``reset`` and
+``~overrun_s3``, which stays in place and keeps its ``reset`` input and its output. Three spare
+cells complete the new D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cell
+     - Inputs
+     - Output
+   * - Spare INVx1, nearest group
+     - ``~overrun_s3``
+     - ``overrun_s3``
+   * - Spare BUFx2, group nearest ``config_valid_s0``
+     - ``~config_valid_s0``
+     - The same value, buffered for the long wire
+   * - Spare AOI21x1, nearest group
+     - A1 ``stat_overrun``, A2 the buffered ``~config_valid_s0``, B ``overrun_s3``
+     - ``~(stat_overrun & ~config_valid_s0 | overrun_s3)``
+   * - The existing NOR2
+     - ``reset``, and the AOI21's output in place of ``~overrun_s3``
+     - The register's D, as before
+
+On the spare trial of run r08 the nearest group to the register is group 3, 19 um away, and the
+wire from ``config_valid_s0`` is about 131 um. Without the buffer that wire would take the slew at
+the AOI21's input to about 390 ps at SS, over the 320 ps limit, and with a buffer 5 um from the
+register's QN it is about 195 ps (placement estimate). The nets of ``~config_valid_s0``,
+``~overrun_s3`` and ``stat_overrun`` each gain a load, ``~overrun_s3`` also loses the NOR2, three
+new nets join the spares and the NOR2, and the tie nets of the groups whose spares are taken lose
+their pins. It adds no cell, moves none and changes no master, so the base
+layers, the clock tree, the pins and the outline stay as they are, and only the touched nets are
+routed again, on M1 to M4 where the router can.
 
 Clocking
 --------
