@@ -4,8 +4,9 @@ Runs
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
 the main figures of the last whole sign-off run of each level, written by the release run of 1.1
 with ``SIGNOFF_FLAGS=--record`` and equal to those of r07 (``dmm``) and e08 (``dmm_eco``). ``dmm_final.png`` is the routed
-layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, and ``dmm_clock_r06.png``
-the clock tree of r06 and r07. Slack is at the slow corner (setup) and the fast corner (hold) in
+layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, ``dmm_clock_r06.png``
+the clock tree of r06 and r07, and ``dmm_route_r08.png`` the routed trial of r08 with spares and
+the clock rule. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -97,13 +98,13 @@ standard-cell area without macros, taps or fill.
      - as r06
    * - `r08 <r08-spares-and-clock-trials.rst>`_
      - see record
-     - trials at 4 threads: spare cells through global route, the clock rule through two detailed
-       passes, the clock balance on r07's routed database
-     - -0.7 after global route repair (spares)
+     - trials: spare cells through global route, the clock rule through two detailed passes, the
+       balance on r07's routed database, and the three together through detailed routing
+     - +11.5 after the balance (the three together)
      -
-     - +1.0 at FF after the balance (r07)
+     - -4.8 at FF (the three together, no post-route hold repair)
      - 0
-     - not routed whole
+     - 0 after six passes (the three together)
      - 7,042 after placement (spares)
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on, each from the final

@@ -157,7 +157,38 @@ swaps gave the same SPEF but for the 168 lines that name the swapped cells):
      - 41.7
      - 41.6
 
-Not checked in r08: sign-off on any of these databases, a whole detailed route with the rule,
-and the three steps together to GDS. ``flow/eco_plan.tcl`` wrote its swap list without quoting,
+The three together
+------------------
+
+Last, the spare trial's clock tree database was routed with the rule, global routing at 8 threads
+and detailed routing at 12, as the flow pins them, and the balance step ran on the result. Global
+routing ended with no overflow (860,808 um of wire) after inserting 105 hold buffers, and detailed
+routing with no marker after six passes (24,015 markers after the first). The project's skew check
+on the routed database, with the balance step's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Routed
+     - After 37 swaps
+   * - Skew over every register, SS / FF (ps)
+     - 65.9 / 49.8
+     - 29.9 / 37.1
+   * - Insertion delay, SS / FF (ps)
+     - 414.8 / 266.3
+     - 406.4 / 263.7
+   * - Setup at SS / hold at FF, the balance step's timing (ps)
+     - +14.4 / -4.8
+     - +11.5 / -4.8
+
+Both modes gave the same skew. The routed layout is ``dmm_route_r08.png``. With the rule, the routed skew of the base with spares is 65.9 ps,
+10.7 ps under r07's without spares, and the balance takes it to 29.9 ps. Hold at FF misses by
+4.8 ps on this routed database, whose hold was repaired only at global route, so the next base
+needs the hold stage after detailed routing that the ECO has.
+
+Not checked in r08: sign-off on any of these databases, the hold stage on the base, and the steps
+together to GDS. ``flow/eco_plan.tcl`` wrote its swap list without quoting,
 so a name with escaped brackets would have stopped ``flow/eco.tcl``; both lists are now written
 as Tcl lists.

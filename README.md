@@ -115,7 +115,9 @@ The base flow at the head of the repository is that of the next revision of `dmm
 been signed off: it places 561 spare cells in 33 groups after global placement (specification,
 section Spare cells), routes the clock trunk and spine on a double-spacing rule, and balances the
 routed clock tree by LVT to SLVT swaps of its cells (specification, section Clocking). The trials
-that decided them are in `runs/r08-spares-and-clock-trials.rst`. The revision `dmm_meco`, a
+that decided them are in `runs/r08-spares-and-clock-trials.rst`. Routed with spares and the rule,
+the tree's skew was 65.9 ps at SS and 49.8 ps at FF, and 29.9 and 37.1 ps after the balance, while
+hold at FF missed by 4.8 ps: the base has no hold stage after detailed routing yet. The revision `dmm_meco`, a
 metal-only ECO on those spares that holds `stat_overrun` until a configuration packet, exists so
 far as a patch to a copy of the frozen sources with its bench (`make meco-source meco-bench`);
 its ECO script is not written. Release 1.1 stays buildable at 1ffab6a, and its figures above are
