@@ -31,5 +31,5 @@ include flow/flow.mk
 include flow/views.mk
 include flow/signoff.mk
 include scripts/checks.mk
-include eco/eco.mk
 include eco/meco.mk
+include eco/eco.mk

@@ -435,40 +435,83 @@ state changes:
 
 The base netlist has every term of it. Each register has only QN, so the netlist carries
 ``~overrun_s3`` (QN of ``overrun_s3``), ``~config_valid_s0`` (QN of ``config_valid_s0``, at the
-north edge of the centre gap) and ``stat_overrun`` itself (the inverter from the flag's QN that
-drives the port buffer). Today the register's D comes from a NOR2 of ``reset`` and
-``~overrun_s3``, which stays in place and keeps its ``reset`` input and its output. Three spare
-cells complete the new D:
+north edge of the centre gap) and its true value (the one inverter on that QN, which feeds the
+configuration write), and ``~stat_overrun`` (the flag's QN) and ``stat_overrun`` (the inverter on
+it that drives the port buffer). Today the register's D comes from a NOR2 of ``reset`` and
+``~overrun_s3``, which stays in place, keeps its ``reset`` input and its output, and takes the new
+term in place of ``~overrun_s3``. Two mappings give that term from spare cells:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 12 48 40
 
-   * - Cell
-     - Inputs
-     - Output
-   * - Spare INVx1, nearest group
-     - ``~overrun_s3``
-     - ``overrun_s3``
-   * - Spare BUFx2, group nearest ``config_valid_s0``
-     - ``~config_valid_s0``
-     - The same value, buffered for the long wire
-   * - Spare AOI21x1, nearest group
-     - A1 ``stat_overrun``, A2 the buffered ``~config_valid_s0``, B ``overrun_s3``
+   * - Mapping
+     - Spare cells and inputs
+     - The NOR2's new input
+   * - ``oa21``
+     - OA21x2 of the group nearest the flag: A1 ``~stat_overrun``, A2 ``config_valid_s0``
+       through a BUFx2 of the group nearest its inverter, B ``~overrun_s3``
+     - ``(~stat_overrun | config_valid_s0) & ~overrun_s3``
+   * - ``aoi21``
+     - INVx1 on ``~overrun_s3`` and AOI21x1 of the group nearest the flag, BUFx2 of the group
+       nearest ``config_valid_s0`` on its QN: A1 ``stat_overrun``, A2 the buffered
+       ``~config_valid_s0``, B ``overrun_s3``
      - ``~(stat_overrun & ~config_valid_s0 | overrun_s3)``
-   * - The existing NOR2
-     - ``reset``, and the AOI21's output in place of ``~overrun_s3``
-     - The register's D, as before
 
-On the spare trial of run r08 the nearest group to the register is group 3, 19 um away, and the
-wire from ``config_valid_s0`` is about 131 um. Without the buffer that wire would take the slew at
-the AOI21's input to about 390 ps at SS, over the 320 ps limit, and with a buffer 5 um from the
-register's QN it is about 195 ps (placement estimate). The nets of ``~config_valid_s0``,
-``~overrun_s3`` and ``stat_overrun`` each gain a load, ``~overrun_s3`` also loses the NOR2, three
-new nets join the spares and the NOR2, and the tie nets of the groups whose spares are taken lose
-their pins. It adds no cell, moves none and changes no master, so the base
-layers, the clock tree, the pins and the outline stay as they are, and only the touched nets are
-routed again, on M1 to M4 where the router can.
+Both make ``D = ~reset & (overrun_s3 | (stat_overrun & ~config_valid_s0))``. Each mapping taps three
+nets of the base, which gain a load (``~overrun_s3`` also loses the NOR2), and the tapped nets are
+routed again whole, so a tapped net whose base wires climb above M4 would take its upper vias and
+wires with it. The script takes the first mapping whose three tapped nets all lie on M1 to M4 in
+the base, and ``oa21`` if neither does; the log then names the upper layers that change. The
+``aoi21`` mapping was the first plan, the one reviewed in rows N1 to N12 of the design review. On
+the r08 trial database the QN net of ``config_valid_s0`` runs 30 um to its inverter on M5 and M6,
+so ``aoi21`` would have changed V4 to M6 there (run m01), while the three nets that ``oa21`` taps
+lie on M1 to M3.
+
+The wire from ``config_valid_s0`` to the flag's group is about 140 to 150 um. Without the buffer
+it would take the slew at the gate's input to about 390 ps at SS, over the 320 ps limit; with a
+buffer near the tap it is about 195 ps (placement estimate, design review N1). Two or three new
+nets join the spares and the NOR2, and the tie nets of the groups whose spares are taken lose
+their pins. The change adds no cell, moves none and changes no master, so the base layers, the
+clock tree, the pins and the outline stay as they are, and only the touched nets are routed
+again, on M1 to M4.
+
+The change is made by ``make meco`` in three sessions. The first (``eco/meco.tcl``) reads the base's
+final database, finds the registers by name, the NOR2 as the driver of the flag's D and each
+inverter as the one inverter on its register's QN, chooses the mapping, takes the nearest free
+spares, makes the connections and removes the wires of the touched nets. The detailed router,
+given a routed database, takes every net's guides into its first pass (track assignment of the
+whole block, and a pass as slow as the base's own on the trial database), so it is not run on the
+whole database. The second session (``flow/route_held.tcl``) reads the changed database's DEF and
+turns every other routed net into a special net whose wires are fixed shapes, so that the global
+and detailed routers route the touched nets alone, on M2 to M4, around metal that stays as it is.
+The third (``flow/route_splice.tcl``) copies the touched nets' new wires into the changed
+database, which the flow's final report and GDS steps then take. If the router cannot reach a
+spare's pin, because a held wire runs over it, the spare is set aside and the change is made
+again with the next nearest one (at most three attempts). No setup swap follows, since a swap
+changes a threshold implant and so a base layer.
+
+On the r08 trial database (run m01), the ``aoi21`` mapping's first attempt left one short at the
+BUFx2 ``spare_30_buf_0``, whose output pin lay under a gated clock net's M2 wire, and its second
+took ``spare_30_buf_1`` and routed the eight touched nets with no marker on M1 to M4; sign-off's
+frozen check then found the QN net's VIA45 and VIA56 gone. The ``oa21`` mapping took
+``spare_3_oa21_0`` and ``spare_24_buf_0`` and routed its seven touched nets with no marker in one
+attempt, on M1 to M4 and the vias VIA12, VIA23 and VIA34 only, with 147.2 um of wire from the
+buffer to the gate.
+
+Hold after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the next revision of the base on, ``dmm`` has the hold stage that ``dmm_eco`` has had since
+release 1.1. The clock balance's swaps are applied to the routed database first
+(``flow/clock_apply.tcl``). Hold is then timed on its extraction in both modes at both corners, a
+session each, and every endpoint below the flow's 10 ps margin gets a chain of at most four BUFx2
+delay cells next to its pin, with only the new cells legalized. The touched nets are routed with
+every other net held, as for ``dmm_meco``; the held nets whose wires run over a new cell's pin are
+released and routed again with them, for at most two rounds. If markers are still left, every
+signal net is routed again from the guides, the route of release 1.1. The repaired database is
+timed again in the same four sessions, and the stage fails if an endpoint misses hold. The setup
+ECO's swaps are found on the repaired database and applied before the final report.
 
 Clocking
 --------

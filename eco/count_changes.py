@@ -1,4 +1,4 @@
-# Carnallite-DMM I/O ECO: changed instances against the 2% limit, and the boundary
+# Carnallite-DMM I/O ECO: changed instances against the 2% limit, the spare cells, and the boundary
 #
 # Run as: openroad -python -no_init -exit eco/count_changes.py BASE.odb ECO.odb
 
@@ -80,6 +80,47 @@ if macros_changed:
     failed = True
 else:
     print(f"PASS eco_macros: {sum(1 for item in base.values() if item[3])} macros unchanged")
+
+# Spare cells
+# Every spare of the start database keeps its master and place, and every spare that the start
+# database leaves unused (its outputs open) keeps every signal input on its group's tie net and its
+# outputs open.
+def spares(block):
+    found = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_") or name.endswith("_tie"):
+            continue
+        group = name.split("_")[1]
+        outputs_open = all(iterm.getNet() is None for iterm in inst.getITerms() if iterm.isOutputSignal())
+        tied = all(
+            iterm.getNet() is not None and iterm.getNet().getName() == f"spare_{group}_tie_low"
+            for iterm in inst.getITerms()
+            if iterm.isInputSignal() and iterm.getMTerm().getSigType() == "SIGNAL"
+            and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")
+        )
+        found[name] = (inst.getMaster().getName(), inst.getLocation(), outputs_open and tied)
+    return found
+
+
+base_spares = spares(base_block)
+eco_spares = spares(eco_block)
+unused = sorted(name for name, item in base_spares.items() if item[2])
+spares_changed = sorted(
+    name for name, item in base_spares.items()
+    if name not in eco_spares or eco_spares[name][:2] != item[:2] or (item[2] and not eco_spares[name][2])
+)
+print(f"eco_spares {len(base_spares)} unused_logic {len(unused)} changed {len(spares_changed)}")
+if not base_spares:
+    print("FAIL eco_spares: the start database has no spare cell")
+    failed = True
+elif spares_changed:
+    print(f"FAIL eco_spares: {len(spares_changed)} spare cells moved, resized, removed or taken into use, such as {spares_changed[0]}")
+    for name in spares_changed[:5]:
+        print(f"  {name}")
+    failed = True
+else:
+    print(f"PASS eco_spares: {len(base_spares)} spare cells in place, the {len(unused)} unused logic spares still tied with outputs open")
 
 # Pins
 # The response pins keep their layer, size and order and move along the edge by one common offset.

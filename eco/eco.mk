@@ -4,7 +4,7 @@ ECO_WORK := build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/dmm/eco
 ECO_LOGS := $(ECO_WORK)/logs/asap7/dmm/eco
 ECO_REPORTS := $(ECO_WORK)/reports/asap7/dmm/eco
-ECO_BASE ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE ?= $(MECO_RESULTS)/6_final.odb
 ECO_FUNC_SDC := constraints/dmm_eco_func.sdc
 ECO_SIGNOFF_OUT := build/signoff/dmm_eco
 ECO_SELFTEST := build/checks/selftest/eco-count
@@ -32,61 +32,32 @@ $(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/g
 		$(ECO_ORFS) run RUN_SCRIPT=eco/io_eco.tcl RUN_LOG_NAME_STEM=6_0_io_eco > /dev/null
 	grep "^ECO" $(ECO_LOGS)/6_0_io_eco.log
 
-# Hold on the routed database
-# Hold is timed on extracted parasitics in both modes at both corners, a session each, and the
-# endpoints below the flow's margin get delay cells. The repaired database is timed the same way
-# again, and the stage fails if an endpoint then misses hold.
-ECO_SHIFT_SDC := constraints/dmm_shift.sdc
-ECO_HOLD_PLAN = rm -f $@ $@.* && \
-	HOLD_DATABASE=$(1) $(ECO_ORFS) run RUN_SCRIPT=eco/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
-	jobs="" && \
-	for mode in func shift; do \
-		for corner in slow fast; do \
-			HOLD_DATABASE=$(1) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIST=$(abspath $@).$$mode.$$corner \
-			HOLD_SDC=$$( [ $$mode = func ] && echo $(ECO_FUNC_SDC) || echo $(ECO_SHIFT_SDC) ) \
-			$(ECO_ORFS) run RUN_SCRIPT=eco/hold_plan.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner > /dev/null & \
-			jobs="$$jobs $$!"; \
-		done; \
-	done; \
-	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h "^HOLD" $(ECO_LOGS)/$(1)_hold_*.log; \
-	test $$status = 0 && cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
+# Hold on the routed database, as in the base flow (HOLD_PLAN, HOLD_FIX and HOLD_CHECK in
+# flow/flow.mk)
+$(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb flow/hold_extract.tcl flow/hold_plan.tcl \
+		$(ECO_FUNC_SDC) $(FLOW_SHIFT_SDC)
+	$(call HOLD_PLAN,6_0_io_eco,$(ECO_ORFS),$(ECO_LOGS),$(ECO_FUNC_SDC))
 
-$(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb eco/hold_extract.tcl eco/hold_plan.tcl \
-		$(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
-	$(call ECO_HOLD_PLAN,6_0_io_eco)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt eco/hold_fix.tcl
-	rm -f $@
-	HOLD_DATABASE=6_0_io_eco HOLD_SDC=$(ECO_FUNC_SDC) HOLD_LISTS=$(abspath $<) HOLD_CELL=BUFx2_ASAP7_75t_L \
-		HOLD_MAX_CHAIN=4 HOLD_LOG=6_0_hold_fix \
-		$(ECO_ORFS) run RUN_SCRIPT=eco/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null
-	grep "^HOLD" $(ECO_LOGS)/6_0_hold_fix.log | grep -v "^HOLD placed"
-	grep -Eq "^HOLD (nothing to repair|routing_markers 0$$)" $(ECO_LOGS)/6_0_hold_fix.log
-	test -f $@
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
+		flow/route_splice.tcl flow/hold_route_all.tcl
+	$(call HOLD_FIX,6_0_io_eco,$(ECO_ORFS),$<,$(ECO_FUNC_SDC),$(ECO_LOGS))
 
 $(ECO_RESULTS)/6_1_fill_hold.txt: $(ECO_RESULTS)/6_1_fill.odb
-	$(call ECO_HOLD_PLAN,6_1_fill)
-	awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END { exit failed }' $@
+	$(call HOLD_PLAN,6_1_fill,$(ECO_ORFS),$(ECO_LOGS),$(ECO_FUNC_SDC))
+	$(HOLD_CHECK)
 
-# Clock balance of the base only
-# The ECO keeps the base's clock tree, whose balance swaps are already in the base's final
-# database, so its list of clock swaps is empty.
-$(ECO_RESULTS)/6_0_clock_swaps.txt:
-	@mkdir -p $(@D)
-	: > $@
-
-# Setup ECO, as in the base flow: the swaps are found on an extracted copy of the routed database
-# and applied before the final report (flow/eco_plan.tcl and flow/eco.tcl)
-$(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_clock_swaps.txt flow/eco_plan.tcl
-	ln -sf 6_1_fill.odb $(ECO_RESULTS)/5_route.odb
-	ln -sf 6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+# Setup ECO, as in the base flow: the swaps are found on an extracted copy of the hold stage's
+# database and applied before the final report (flow/eco_plan.tcl and flow/eco.tcl). The ECO keeps
+# the base's clock tree, whose balance swaps are already in the base's final database.
+$(ECO_RESULTS)/6_0_eco_swaps.txt: $(ECO_RESULTS)/6_1_fill.odb flow/eco_plan.tcl
+	rm -f $@
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
 	grep "^ECO" $(ECO_LOGS)/6_0_eco_plan.log
+	test -f $@
 
 # Final database, netlist, parasitics and GDS
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill_hold.txt $(ECO_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
-		eco/report_ports.tcl
+		flow/swaps.tcl eco/report_ports.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	grep "^ECO" $(ECO_LOGS)/6_report.log
@@ -95,12 +66,12 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill_hold.txt $(ECO_RESULTS)/6_0_
 $(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/save_image.tcl
 	DMM_IMAGE_STAGE=6_final $(ECO_ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_6_final > /dev/null
 
-# Instances added, removed, resized or moved, at most 2% of the base's
+# Instances added, removed, resized or moved, at most 2% of dmm_meco's, and the spare cells
 eco-count:
 	openroad -python -no_init -no_splash -exit eco/count_changes.py $(ECO_BASE) $(ECO_RESULTS)/6_final.odb
 
-# The checks on a copy of the ECO database with 3% of the logic cells moved by one site and two
-# response pins swapped
+# The checks on a copy of the ECO database with 3% of the logic cells moved by one site, one unused
+# spare taken into use and two response pins swapped
 eco-count-selftest:
 	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
 	ODB=$(ECO_RESULTS)/6_final.odb BAD_ODB=$(ECO_SELFTEST)/moved.odb \
@@ -112,8 +83,10 @@ eco-count-selftest:
 		echo "FAIL selftest eco-count: no instance count failure, see $(ECO_SELFTEST)/check.log"; exit 1; \
 	elif ! grep -q "^FAIL eco_pins: the response pins" $(ECO_SELFTEST)/check.log; then \
 		echo "FAIL selftest eco-count: no pin order failure, see $(ECO_SELFTEST)/check.log"; exit 1; \
+	elif ! grep -Eq "^FAIL eco_spares: [0-9]+ spare cells" $(ECO_SELFTEST)/check.log; then \
+		echo "FAIL selftest eco-count: no spare cell failure, see $(ECO_SELFTEST)/check.log"; exit 1; \
 	else \
-		echo "PASS selftest eco-count: failed on the moved cells and on the swapped pins as expected"; \
+		echo "PASS selftest eco-count: failed on the moved cells, the spare in use and the swapped pins as expected"; \
 	fi
 
 # Clock skew on the ECO database, whose clock nets kept their wires while every signal net was

@@ -44,3 +44,119 @@ meco-bench: meco-source
 
 meco-function: meco-source
 	signoff run $(MECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(MECO_FUNCTION_OUT)
+
+# Synthesis of the patched copy, which equivalence compares dmm_meco and dmm_eco with
+# The base's synthesis settings, in a work folder of its own, on the patched sources.
+MECO_SYNTH_WORK := $(MECO_WORK)/synth
+MECO_SYNTH_RESULTS := $(MECO_SYNTH_WORK)/results/asap7/dmm/base
+MECO_SYNTH := $(MECO_SYNTH_RESULTS)/1_synth.v
+MECO_SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(MECO_SYNTH_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
+
+.PHONY: meco-synth meco meco-count meco-views views-meco signoff-dmm-meco
+
+meco-synth: $(MECO_SYNTH)
+
+$(MECO_SYNTH): $(MECO_SOURCE)/design.json constraints/dmm_func.sdc $(FLOW_SETTINGS)/common.txt \
+		$(FLOW_SETTINGS)/Synthesis.txt
+	rm -rf $(MECO_SYNTH_WORK)
+	$(MECO_SYNTH_ORFS) VERILOG_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(MECO_SOURCE)/design.json'))['files']))")" \
+		do-yosys-canonicalize do-yosys do-1_synth
+	cp $(MECO_SYNTH_RESULTS)/1_2_yosys.v $@
+
+# The change on the base's final database, metal only (eco/meco.tcl)
+MECO_RESULTS := $(MECO_WORK)/results/asap7/dmm/meco
+MECO_LOGS := $(MECO_WORK)/logs/asap7/dmm/meco
+MECO_REPORTS := $(MECO_WORK)/reports/asap7/dmm/meco
+MECO_BASE ?= $(FLOW_RESULTS)/6_final.odb
+MECO_SIGNOFF_OUT := build/signoff/dmm_meco
+MECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(MECO_WORK) FLOW_VARIANT=meco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# As for the ECO, the steps after the change read it as it stands.
+meco: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REPORTS)/6_final_change.png $(MECO_SYNTH)
+
+signoff-flow: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REPORTS)/6_final_change.png $(MECO_SYNTH)
+SIGNOFF_STEPS += meco-views signoff-dmm-meco meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share
+
+# Three sessions: the change and the guides, the detailed route of the touched nets with every
+# other net held, and the copy of their wires into the changed database. The route must leave no
+# marker. A spare whose pin the router could not reach is avoided in the next of three attempts.
+$(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow/route_splice.tcl
+	@mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_REPORTS)
+	rm -f $@ $(MECO_RESULTS)/6_0_meco* $(MECO_RESULTS)/meco_avoid.txt
+	export MECO_BASE=$(abspath $(MECO_BASE)) ROUTE_HELD_STEM=6_0_meco ROUTE_HELD_TAG=MECO ROUTE_HELD_TOP=M4 \
+		ROUTE_HELD_AVOID=$(abspath $(MECO_RESULTS))/meco_avoid.txt ROUTE_SPLICE_OUT=6_1_fill \
+		ROUTE_SPLICE_SDC=$(abspath $(basename $(MECO_BASE)).sdc); \
+	session() { \
+		$(MECO_ORFS) run RUN_SCRIPT=$$1.tcl RUN_LOG_NAME_STEM=6_0_$$(basename $$1) > /dev/null \
+			|| { grep "MECO\|ERROR" $(MECO_LOGS)/6_0_$$(basename $$1).log; exit 1; }; \
+		grep "^MECO" $(MECO_LOGS)/6_0_$$(basename $$1).log; \
+	}; \
+	for attempt in 1 2 3; do \
+		echo "MECO attempt $$attempt"; \
+		session eco/meco; \
+		session flow/route_held; \
+		if grep -q "^MECO routing_markers 0$$" $(MECO_LOGS)/6_0_route_held.log; then \
+			session flow/route_splice; \
+			break; \
+		fi; \
+		if ! grep -q "^MECO spares_at_markers [1-9]" $(MECO_LOGS)/6_0_route_held.log || [ $$attempt = 3 ]; then \
+			echo "MECO: the route of the touched nets left markers"; exit 1; \
+		fi; \
+	done
+	test -f $@
+
+# No setup swaps: a swap changes a cell's threshold implant, which is not a metal mask
+$(MECO_RESULTS)/6_0_eco_swaps.txt:
+	@mkdir -p $(@D)
+	: > $@
+
+$(MECO_RESULTS)/6_final.odb: $(MECO_RESULTS)/6_1_fill.odb $(MECO_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl flow/swaps.tcl
+	$(MECO_ORFS) do-6_report do-gds
+	cp $(MECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_final.sdc
+
+# Layout pictures: the whole block, and the change's cells and wires alone
+$(MECO_REPORTS)/6_final.png: $(MECO_RESULTS)/6_final.odb flow/save_image.tcl
+	DMM_IMAGE_STAGE=6_final $(MECO_ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_6_final > /dev/null
+
+$(MECO_REPORTS)/6_final_change.png: $(MECO_RESULTS)/6_final.odb eco/meco_image.tcl
+	$(MECO_ORFS) run RUN_SCRIPT=eco/meco_image.tcl RUN_LOG_NAME_STEM=image_6_final_change > /dev/null
+	grep "^MECO image" $(MECO_LOGS)/image_6_final_change.log
+
+# Hand-off views of the revision, from its final database as it stands
+views-meco: meco-views
+meco-views:
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(MECO_RESULTS) VIEWS_OUT=build/views/dmm_meco \
+		VIEWS_DATABASE=$(abspath $(MECO_RESULTS)/6_final.odb)
+
+# The sign-off command on the revision
+signoff-dmm-meco:
+	@mkdir -p $(dir $(MECO_SIGNOFF_OUT))
+	signoff run $(MECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_OUT) 2>&1 | tee $(MECO_SIGNOFF_OUT).log
+	tail -n 1 $(MECO_SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
+
+# Own checks on its netlist
+# The change uses no spare flop and keeps the chain order, so the base's chain list holds.
+MECO_CHECKS = CHECKS_WORK=build/checks/meco CELL_MODELS=$(CELL_MODELS) \
+	FINAL_ODB=$(MECO_RESULTS)/6_final.odb FINAL_NETLIST=$(MECO_RESULTS)/6_final.v \
+	SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
+
+.PHONY: meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share
+meco-scan-shift meco-xstate-gates: $(CELL_MODELS)
+
+meco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(MECO_CHECKS)
+
+meco-xstate-gates:
+	$(MAKE) --no-print-directory xstate-gates $(MECO_CHECKS)
+
+meco-skew:
+	$(MAKE) --no-print-directory skew SKEW_ODB=$(MECO_RESULTS)/6_final.odb CHECKS_WORK=build/checks/meco
+
+meco-utilization:
+	$(MAKE) --no-print-directory utilization $(MECO_CHECKS)
+
+meco-vt-share:
+	$(MAKE) --no-print-directory vt-share $(MECO_CHECKS)

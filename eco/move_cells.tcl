@@ -1,5 +1,5 @@
-# Bad input for the ECO checks: 3% of the logic cells moved by one site, and two response pins
-# swapped
+# Bad input for the ECO checks: 3% of the logic cells moved by one site, one unused spare cell
+# taken into use, and two response pins swapped
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -38,4 +38,19 @@ foreach bterm [list [lindex $shapes 0 0] [lindex $shapes 1 0]] shape [lreverse $
   $bpin setPlacementStatus PLACED
 }
 puts "swapped resp0_data\[0\] and resp0_data\[1\]"
+
+# One unused spare NAND2 gets a net on its output
+set spare ""
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    set spare $inst
+    break
+  }
+}
+if {$spare eq ""} {
+  error "no unused spare NAND2"
+}
+$spare setDoNotTouch 0
+[$spare findITerm Y] connect [odb::dbNet_create $block selftest_spare_output]
+puts "took [$spare getName] into use"
 write_db $::env(BAD_ODB)

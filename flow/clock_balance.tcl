@@ -1,8 +1,8 @@
 # Clock balance on the routed database: LVT to SLVT swaps of clock tree cells
 #
 # Run through the flow's 'run' target on the routed database, in a session that writes no
-# database, only 6_0_clock_swaps.txt, which flow/eco.tcl applies like the setup swaps. The tree is
-# balanced at CTS against estimated wires, and on r07 the routed tree ran 24 ps (west end) to
+# database, only 6_0_clock_swaps.txt, which flow/clock_apply.tcl applies before the hold stage.
+# The tree is balanced at CTS against estimated wires, and on r07 the routed tree ran 24 ps (west end) to
 # 48 ps (x 190 to 237 um) later than that estimate at SS, which took the skew from 47.5 to 76.6 ps.
 # An SLVT twin has its LVT cell's footprint and pins, so a swap leaves the routing as it is. The
 # flow's libraries hold no RVT cells, so a sub-tree can only be made earlier.

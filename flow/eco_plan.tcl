@@ -1,9 +1,10 @@
 # Setup ECO on the routed database, first half: the list of LVT to SLVT swaps
 #
-# Run through the flow's 'run' target on the routed database, in a session of its own: extracting
+# Run through the flow's 'run' target on the database of the hold stage (6_1_fill.odb, with the
+# clock swaps of flow/clock_balance.tcl already in it), in a session of its own: extracting
 # parasitics rewrites the wires of the database it runs on and drops the patches that detailed
 # routing added (minimum-area and end-of-line fixes), so this session writes no database, only the
-# list of swaps, and flow/eco.tcl applies the list to the routed database before the final report.
+# list of swaps, and flow/eco.tcl applies the list to that database before the final report.
 # The LVT and SLVT variants of an ASAP7 cell share their footprint and pins, so a swap leaves
 # placement and routing as they are. Timing is at the slow corner with parasitics extracted from
 # the routes. For each failing endpoint, worst first, the data-path cells of its worst path are
@@ -17,20 +18,12 @@ set eco_share [expr {[info exists ::env(DMM_ECO_SLVT_SHARE)] ? $::env(DMM_ECO_SL
 set eco_passes 4
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-
-# Clock swaps of flow/clock_balance.tcl first, so that setup is repaired on the balanced tree
-set in [open $::env(RESULTS_DIR)/6_0_clock_swaps.txt r]
-while {[gets $in line] >= 0} {
-  lassign $line name master_name
-  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
-}
-close $in
 
 proc eco_figures {label} {
   puts [format "ECO %s setup_wns_ps %.1f tns_ps %.1f failing %d hold_wns_fast_ps %.1f" $label \

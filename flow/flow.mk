@@ -98,26 +98,105 @@ route-repair: $(FLOW_RESULTS)/5_route.odb flow/route_extract.tcl flow/route_repa
 	test -f $(FLOW_RESULTS)/5_4_repair.odb
 
 # Clock balance: LVT to SLVT swaps of clock tree cells from the extracted arrivals, found in a
-# session that extracts the routed database and writes none
+# session that extracts the routed database and writes none, then applied to the routed database
 $(FLOW_RESULTS)/6_0_clock_swaps.txt: $(FLOW_RESULTS)/5_route.odb flow/clock_balance.tcl $(FLOW_SETTINGS)/Finish.txt
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/clock_balance.tcl RUN_LOG_NAME_STEM=6_0_clock_balance > /dev/null
 	grep "^CLOCK [a-z]* arrival\|^CLOCK swaps" $(FLOW_LOGS)/6_0_clock_balance.log
 	test -f $@
 
-# Setup ECO: the swaps are found in a session that extracts the routed database and writes none,
-# and applied before the final report to the database that was never extracted. The clock swaps
-# are applied first in both.
-$(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_clock_swaps.txt flow/eco_plan.tcl \
-		$(FLOW_SETTINGS)/Finish.txt
+$(FLOW_RESULTS)/5_4_clock.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_clock_swaps.txt flow/clock_apply.tcl \
+		flow/swaps.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/clock_apply.tcl RUN_LOG_NAME_STEM=5_4_clock > /dev/null
+	grep "^ECO applied" $(FLOW_LOGS)/5_4_clock.log
+	test -f $@
+
+# Hold on the routed database
+# Hold is timed on extracted parasitics in both modes at both corners, a session each, and the
+# endpoints below the flow's margin get delay cells (flow/hold_fix.tcl). The repaired database is
+# timed the same way again, and the stage fails if an endpoint then misses hold. The I/O ECO runs
+# the same stage. Arguments: database stem, flow command, log folder, SDC of mode func.
+FLOW_FUNC_SDC := constraints/dmm_func.sdc
+FLOW_SHIFT_SDC := constraints/dmm_shift.sdc
+HOLD_PLAN = rm -f $@ $@.* && \
+	HOLD_DATABASE=$(1) $(2) run RUN_SCRIPT=flow/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
+	jobs="" && \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			HOLD_DATABASE=$(1) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIST=$(abspath $@).$$mode.$$corner \
+			HOLD_SDC=$$( [ $$mode = func ] && echo $(4) || echo $(FLOW_SHIFT_SDC) ) \
+			$(2) run RUN_SCRIPT=flow/hold_plan.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner > /dev/null & \
+			jobs="$$jobs $$!"; \
+		done; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "^HOLD" $(3)/$(1)_hold_*.log; \
+	test $$status = 0 && cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
+
+# The repair: delay cells of HOLD_CELL, at most HOLD_MAX_CHAIN on an endpoint (flow/hold_fix.tcl),
+# then the touched nets routed with every other net held (flow/route_held.tcl) and their wires
+# copied into the repaired database (flow/route_splice.tcl). The held nets at a marker are released
+# and routed with the touched nets in the next routing session, at most three. If markers are still
+# left, every signal net is routed again from its guides (flow/hold_route_all.tcl). The stage fails
+# unless the route that it keeps has no marker.
+# Arguments: database stem, flow command, list of the plans, SDC of mode func, log folder.
+HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
+	HOLD_DATABASE=$(1) HOLD_SDC=$(4) HOLD_LISTS=$(abspath $(3)) HOLD_CELL=BUFx2_ASAP7_75t_L HOLD_MAX_CHAIN=4 \
+		$(2) run RUN_SCRIPT=flow/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null && \
+	grep "^HOLD" $(5)/6_0_hold_fix.log | grep -v "^HOLD placed" && \
+	if grep -q "^HOLD nothing to repair" $(5)/6_0_hold_fix.log; then \
+		test -f $@; \
+	else \
+		export ROUTE_HELD_STEM=6_0_hold ROUTE_HELD_TAG=HOLD ROUTE_HELD_RELEASE=1 ROUTE_SPLICE_OUT=6_1_fill \
+			ROUTE_SPLICE_SDC=$(abspath $(dir $@))/6_0_hold_edit.sdc && \
+		route=all && \
+		for session in 1 2 3; do \
+			$(2) run RUN_SCRIPT=flow/route_held.tcl RUN_LOG_NAME_STEM=6_0_hold_route > /dev/null || exit 1; \
+			grep "^HOLD" $(5)/6_0_hold_route.log; \
+			if grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route.log; then route=held; break; fi; \
+			grep -q "^HOLD nets_to_release [1-9]" $(5)/6_0_hold_route.log || break; \
+		done && \
+		if [ $$route = held ]; then \
+			$(2) run RUN_SCRIPT=flow/route_splice.tcl RUN_LOG_NAME_STEM=6_0_hold_splice > /dev/null && \
+			grep "^HOLD" $(5)/6_0_hold_splice.log | grep -v "^HOLD wire "; \
+		else \
+			$(2) run RUN_SCRIPT=flow/hold_route_all.tcl RUN_LOG_NAME_STEM=6_0_hold_route_all > /dev/null && \
+			grep "^HOLD" $(5)/6_0_hold_route_all.log && \
+			grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route_all.log; \
+		fi && \
+		test -f $@; \
+	fi
+
+HOLD_CHECK = awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END { exit failed }' $@
+
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
+
+$(FLOW_RESULTS)/5_4_clock_hold.txt: $(FLOW_RESULTS)/5_4_clock.odb flow/hold_extract.tcl flow/hold_plan.tcl \
+		$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
+	$(call HOLD_PLAN,5_4_clock,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_clock_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
+		flow/route_splice.tcl flow/hold_route_all.tcl
+	$(call HOLD_FIX,5_4_clock,$(ORFS_ROUTE),$<,$(FLOW_FUNC_SDC),$(FLOW_LOGS))
+
+$(FLOW_RESULTS)/6_1_fill_hold.txt: $(FLOW_RESULTS)/6_1_fill.odb
+	$(call HOLD_PLAN,6_1_fill,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
+	$(HOLD_CHECK)
+
+# Setup ECO: the swaps are found in a session that extracts the hold stage's database and writes
+# none, and applied before the final report to the database that was never extracted
+$(FLOW_RESULTS)/6_0_eco_swaps.txt: $(FLOW_RESULTS)/6_1_fill.odb flow/eco_plan.tcl $(FLOW_SETTINGS)/Finish.txt
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan > /dev/null
 	grep "^ECO" $(FLOW_LOGS)/6_0_eco_plan.log
 	test -f $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_clock_swaps.txt \
-		$(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl $(FLOW_SETTINGS)/Finish.txt
-	$(ORFS) do-finish do-gds
+# Final database, netlist, parasitics and GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill_hold.txt $(FLOW_RESULTS)/6_0_eco_swaps.txt flow/eco.tcl \
+		flow/swaps.tcl $(FLOW_SETTINGS)/Finish.txt
+	$(ORFS) do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	grep "^ECO" $(FLOW_LOGS)/6_report.log
 
 # Global route of the tree's database for its congestion map

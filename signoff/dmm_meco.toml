@@ -3,7 +3,7 @@ design = "build/meco/source/design.json"
 
 # The patched copy of the frozen sources (make meco-source), on the base revision's database
 [files]
-synth = "build/meco/synth/dmm.v"
+synth = "build/meco/synth/results/asap7/dmm/base/1_synth.v"
 odb = "build/meco/results/asap7/dmm/meco/6_final.odb"
 gds = "build/meco/results/asap7/dmm/meco/6_final.gds"
 
@@ -37,12 +37,14 @@ reason = "scan flops replace the plain flops after floorplan and the chains are 
 
 # Against the base revision's final database
 # The held flag is made of spare cells already placed in the base, so every cell keeps its
-# place and only the wiring changes. No register is added, and the clock tree, the outline and
-# every pin stay as they are.
+# place and master, fill and taps included, and only the wiring changes. No register is added, and
+# the clock tree, the outline and every pin stay as they are. The touched nets are routed on M1 to
+# M4, so M5 to M9 and the vias from V4 up are held unchanged.
 [frozen]
 start = "build/flow/results/asap7/dmm/base/6_final.odb"
 keep = ["base_layers", "clock_tree", "outline", "pins", "pin_order"]
-reason = "a metal-only ECO: the overrun flag holds until a configuration packet, built from the base's spare cells"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO: the overrun flag holds until a configuration packet, built from the base's spare cells on M1 to M4"
 
 # Bump feeds for the IR check, the same as the base revision's (flow/bumps.py)
 [power.sources]

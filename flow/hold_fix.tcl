@@ -1,9 +1,10 @@
-# Hold repair of the routed ECO database: delay cells at the endpoints that the hold plans list
+# Hold repair of a routed database: delay cells at the endpoints that the hold plans list
 #
 # The plans time hold on extracted parasitics in both modes at both corners. Each listed endpoint
 # gets a chain of delay cells on its input net, placed next to its pin. Only the new cells are
-# legalized, and only the nets whose pins changed are routed again. With no endpoint listed, the
-# database is written as it was read.
+# legalized, and the nets whose pins changed get new guides. This session writes the changed
+# database for the routing sessions (below). With no endpoint listed, it writes the database as it
+# was read as 6_1_fill.odb, and nothing is routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,13 +40,10 @@ foreach list_file $::env(HOLD_LISTS) {
 set endpoints [lsort -unique [lmap key [dict keys $needed] {lindex $key 0}]]
 puts "HOLD endpoints_below_margin [llength $endpoints]"
 
-proc write_results {} {
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-}
 if {![llength $endpoints]} {
   puts "HOLD nothing to repair: no endpoint below the margin of $margin ps, database unchanged"
-  write_results
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
 
@@ -155,8 +153,14 @@ foreach name $inserted {
   puts [format "HOLD placed %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Fill and supplies
+# Fill is placed again around the new cells before routing: it has no signal pin, and its rails
+# are the rows' own.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
 # Guides for the touched nets
-# The global router routes only the nets without wires.
 source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -169,57 +173,15 @@ foreach name [dict keys $touched] {
 puts "HOLD nets_with_new_guides [dict size $touched]"
 global_route -congestion_iterations 30 -allow_congestion -verbose
 
-# Detailed route of every signal net in its guides
-# The detailed router does not move the wires that it finds. Routing only the touched nets, on
-# e07's database, left 14 to 30 markers between new and old wires that no pass removed, and
-# routing their neighbours' nets too left 1,204. Every signal net therefore loses its wires, and
-# the router starts afresh from the guides, as the ECO's own route did. Clock nets keep theirs.
-# The router can stop (DRT-1231) at a pin without an access point. That net then loses its wires
-# too and the router runs again.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr routed
-  }
+# Results for the routing sessions
+# The touched nets are routed with every other net held (flow/route_held.tcl), and their wires are
+# copied into this database (flow/route_splice.tcl). If that leaves markers, every signal net is
+# routed again from the guides of this session's global route instead (flow/hold_route_all.tcl).
+set channel [open $::env(RESULTS_DIR)/6_0_hold_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $channel [list $name]
 }
-puts "HOLD nets_routed_again $routed"
-set log_file $::env(LOG_DIR)/$::env(HOLD_LOG).log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error "HOLD: detailed routing stopped in attempt $attempt: $message"
-  }
-  set channel [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "HOLD no access point at $pin: [[$iterm getNet] getName] is routed again"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
-if {![design_is_routed]} {
-  error "HOLD: the design has unrouted nets"
-}
-set markers 0
-set report [open $::env(REPORTS_DIR)/6_0_hold_drc.rpt]
-while {[gets $report line] >= 0} {
-  incr markers [regexp {^violation type:} $line]
-}
-close $report
-puts "HOLD routing_markers $markers"
-
-# Fill, supplies and results
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_results
+close $channel
+write_def $::env(RESULTS_DIR)/6_0_hold_edit.def
+orfs_write_db $::env(RESULTS_DIR)/6_0_hold_edit.odb
+write_sdc $::env(RESULTS_DIR)/6_0_hold_edit.sdc

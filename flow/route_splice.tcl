@@ -1,0 +1,148 @@
+# The wires of flow/route_held.tcl copied into the database of a change
+#
+# Reads the change's database (ROUTE_HELD_STEM_edit.odb), in which the touched nets have no wires,
+# and the wires that flow/route_held.tcl routed, and encodes each wire again opcode by opcode. A
+# held net that the routing session released and routed again loses its old wire first. Every
+# other net keeps the wires that it had. The result is written as ROUTE_SPLICE_OUT.odb with the SDC
+# named by ROUTE_SPLICE_SDC.
+
+set stem $::env(ROUTE_HELD_STEM)
+set tag $::env(ROUTE_HELD_TAG)
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/${stem}_edit.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc finish_wire {} {
+  if {$::encoder ne ""} {
+    $::encoder end
+    set ::encoder ""
+  }
+}
+
+set encoder ""
+set nets {}
+set released 0
+set ids [dict create]
+set channel [open $::env(RESULTS_DIR)/${stem}_wires.txt]
+while {[gets $channel line] >= 0} {
+  set args [lassign $line kind]
+  switch $kind {
+    net {
+      finish_wire
+      set net [$block findNet [lindex $args 0]]
+      if {$net eq "NULL"} {
+        error "$tag: no net [lindex $args 0] in the changed database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+      lappend nets $net
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      set ids [dict create]
+    }
+    path {
+      lassign $args layer type
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        error "$tag: no layer $layer"
+      }
+      $encoder newPath $tech_layer $type
+    }
+    junction {
+      lassign $args value type
+      $encoder newPath [dict get $ids $value] $type
+    }
+    point {
+      lassign $args id x y
+      dict set ids $id [$encoder addPoint $x $y]
+    }
+    point_ext {
+      lassign $args id x y ext
+      dict set ids $id [$encoder addPoint $x $y $ext]
+    }
+    via {
+      set via [$block findVia [lindex $args 0]]
+      if {$via eq "NULL"} {
+        error "$tag: the routing session made a via [lindex $args 0] that the database does not have"
+      }
+      $encoder addVia $via
+    }
+    tech_via {
+      set via [$tech findVia [lindex $args 0]]
+      if {$via eq "NULL"} {
+        error "$tag: no via [lindex $args 0]"
+      }
+      $encoder addTechVia $via
+    }
+    rect {
+      $encoder addRect {*}$args
+    }
+    iterm {
+      lassign $args inst_name pin
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      if {$iterm eq "NULL"} {
+        error "$tag: no pin $inst_name/$pin"
+      }
+      $encoder addITerm $iterm
+    }
+    bterm {
+      $encoder addBTerm [$block findBTerm [lindex $args 0]]
+    }
+    default {
+      error "$tag: cannot read '$line'"
+    }
+  }
+}
+finish_wire
+close $channel
+puts "$tag wires_copied [llength $nets] of which released [expr {$released}]"
+
+# Layers, vias and length of the routed nets' wires
+proc wire_layers {net} {
+  set names [dict create]
+  set length 0
+  set previous {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        dict set names [[$decoder getLayer] getName] 1
+        set previous {}
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        dict set names [[$decoder getTechVia] getName] 1
+      } \
+      $odb::dbWireDecoder_VIA {
+        dict set names [[$decoder getVia] getName] 1
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $previous]} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      }
+  }
+  return [list [lsort [dict keys $names]] $length]
+}
+set all_layers [dict create]
+foreach net $nets {
+  lassign [wire_layers $net] layers length
+  foreach layer $layers {
+    dict set all_layers $layer 1
+  }
+  puts [format "$::tag wire %s %.1f um on %s" [$net getName] [expr {$length / double([$block getDbUnitsPerMicron])}] $layers]
+}
+puts "$tag layers_of_the_change [lsort [dict keys $all_layers]]"
+
+if {![design_is_routed]} {
+  error "$tag: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).odb
+file copy -force $::env(ROUTE_SPLICE_SDC) $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).sdc
