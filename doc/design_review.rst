@@ -10,7 +10,8 @@ replaced the stock tree after run r05, rows V1 to V7 from the review of r05's si
 results, rows E1 to E7 from the review of the plan of the I/O ECO, on the base revision of
 run r07, rows F1 to F5 from the review of release 1.0, and rows N1 to N12 from the review of the
 spare plan and the plan of the metal-only change of ``dmm_meco``, made before its ECO script was
-written, on the spare trial of run r08. Each fix now stands in the interface document or the
+written, on the spare trial of run r08. Rows N13 to N17 are what the script's trial (run m01)
+found, and rows B1 to B3 the base margins that release 1.1 left open. Each fix now stands in the interface document or the
 specification, or for rows F1 to F5 in the ECO's flow and the integration notes. Rows N1 to N12
 are covered by checks of runs still to be made, which is said in each.
 The last column names the testbench case or the run that covers it.
@@ -422,6 +423,81 @@ The last column names the testbench case or the run that covers it.
      - Four-state and scan shift on the patched RTL and on ``dmm_meco``'s final netlist join its
        steps of ``make signoff``.
      - Not yet written.
+
+   * - N13
+     - Run on the routed database with only the touched nets unrouted, the detailed router took
+       every net's guides (31,831 and 61,365 wires in track assignment against 31,953 and
+       61,544 in the base's own route), and its first pass had reached 20% after 4 minutes on 4
+       threads, the pace of a full route. It would route the whole block again, and the tool's
+       notes say that it moves the neighbours' wires on an ECO.
+     - High
+     - The touched nets are routed in a session of their own on the changed database's DEF, in
+       which every other routed net is a special net whose wires are fixed shapes
+       (``flow/route_held.tcl``), and their wires are copied back (``flow/route_splice.tcl``).
+     - Run m01: 7 to 9 nets routed on M1 to M4 and VIA12 to VIA34 only; sign-off frozen with
+       ``layers`` V4 to M9 passed (15 of 15) on the trial.
+   * - N14
+     - A tapped net is routed again whole. The QN net of ``config_valid_s0`` ran 30 um to its
+       inverter over M5 and M6, so the first plan (INV, BUFx2, AOI21) took a via stack off M5
+       and M6 and failed the frozen ``layers``.
+     - Medium
+     - A second mapping (OA21x2 with the true ``config_valid_s0``, the flag's QN and
+       ``~overrun_s3``) taps other nets, and the script takes the first mapping whose tapped nets
+       lie on M1 to M4 in the base.
+     - Run m01: frozen 11 of 15 with the first plan, 15 of 15 with ``oa21``.
+   * - N15
+     - A held wire can run over a spare's pin: ``spare_30_buf_0``'s output pin lay under a gated
+       clock net's M2 wire, and the router left a short there.
+     - Medium
+     - The spares at a router marker are set aside and the change is made again with the next
+       nearest ones (``eco/meco.mk``, at most four attempts).
+     - Run m01, try 1 and 2.
+   * - N16
+     - The router keeps its spacing from the held shapes but not the corner spacing of M2 and M3
+       from their convex corners, held as vias or as rectangles: sign-off's routing check found
+       7 corner spacing markers on the trial's new wires, and the hold stage's route of 99 nets
+       left 16.
+     - High
+     - After the copy, the database is checked in tiles along the new wires with the same rule
+       check (``drt::check_drc``), and each marker on a routed net becomes a keep-out for the
+       next routing session. In the hold stage the held nets at a router marker are also
+       routed again with the touched nets.
+     - Run m01: 8, 1 and 0 markers in three attempts of the ``oa21`` mapping.
+   * - N17
+     - One BUFx2 beside the tap drives 147 um of M2 to M4: 393 ps of slew at the OA21's A2 at
+       SS in sign-off, over the 320 ps limit.
+     - High
+     - Spare BUFx2 repeaters, at least one for every 80 um of distance along x and y.
+     - Run m01 with two repeaters (sign-off electrical on the trial, see the run record).
+   * - B1
+     - Base margin: skew 76.6 of 80 ps at SS in release 1.1, the routed tree 24 to 48 ps later
+       than the estimate that balanced it.
+     - Medium
+     - The trunk and spine on a double-spacing rule, and a post-route balance of the tree's cells
+       by LVT to SLVT swaps on the extracted clock nets (specification, Clocking).
+     - Run r08: 65.9 ps routed and 29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF; the
+       base build of run r09 gave the same figures at its balance step.
+   * - B2
+     - Base margin: clock nets on the default routing rule. ``create_ndr`` took no value form in
+       r06, and the rule built through the database was never routed.
+     - Medium
+     - A bare number in ``create_ndr`` is read as microns; the multiplier form
+       ``-spacing {M2:M7 *2} -width {M2:M7 *1}`` builds the rule, and ``assign_ndr`` puts it on
+       the ten trunk and spine nets before global routing (``flow/clock_ndr.tcl``). The
+       database-built rule of r06 had only been checked on a placed database. Routed for two
+       passes on r07's clock tree database it kept every straight segment of those nets at least
+       72 nm from its neighbour too, so either rule is honoured.
+     - Run r08: 36 segments of the ruled nets, all at least 72 nm from their neighbours after the
+       full route (24 to 32 nm in r07).
+   * - B3
+     - Base margin: hold +1.9 ps at FF in release 1.1, and -3.7 to -4.8 ps at FF on the routed
+       base with spares and the balanced tree, which had no hold stage after routing.
+     - High
+     - The hold stage of ``dmm_eco`` runs on the base too, after the clock swaps, with the held
+       route of rows N13 and N16 and the full route as its fallback (specification, Hold after
+       detailed routing).
+     - On r08's database: 46 delay cells, hold +5.6 ps at FF and +16.5 ps at SS, setup +11.5 ps
+       at SS, in the stage's own timing of its extraction.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

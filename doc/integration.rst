@@ -308,6 +308,44 @@ its views are those of 1.0. The views of the two revisions change as follows.
      - Unchanged
      - Unchanged
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 is not made yet; this section says what it changes, so that the chip can plan for
+it. It ships three revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Level
+     - What it changes against ``dmm``
+   * - ``dmm``
+     - The base itself, rebuilt from the frozen RTL: 561 spare cells and 33 ties in 33 groups
+       (specification, Spare cells), the clock trunk and spine on a double-spacing rule, a
+       balance of the routed clock tree by LVT to SLVT swaps, and a hold stage after detailed
+       routing. The pins, the outline and the function are those of release 1.1; every cell
+       and wire may differ. The 66 spare flops are in the scan chains, which grow from 565 or
+       566 to 573 or 574 flops each (run r08).
+   * - ``dmm_meco``
+     - ``stat_overrun`` holds (below). Made of three spare cells and metal only: every cell,
+       fill and tap keeps its place and master, and only M1 to M4 and the vias V1 to V3 change
+       (run m01, on the trial database). Pins, outline, clock tree and every other output are
+       those of ``dmm``.
+   * - ``dmm_eco``
+     - The responses on the east third, as in release 1.1, and the held ``stat_overrun`` of
+       ``dmm_meco``, on whose final database it is built. Its unused spares stay in place and
+       tied. It is equivalent to the patched RTL of ``dmm_meco``, not to the frozen RTL, which
+       departs from the requirements' statement that the I/O ECO keeps the frozen function:
+       the one difference is ``stat_overrun``.
+
+The held flag. In ``dmm`` ``stat_overrun`` is a one-clock pulse. In ``dmm_meco`` and ``dmm_eco``,
+once set it stays 1 until a configuration packet clears it; it reads 0 from the second clock
+after the packet's cycle, an overrun reported in the clearing clock keeps it at 1, and a reset
+clears it (interface document, Status outputs). Every other output is the same, cycle by cycle.
+Logic that counts pulses of ``stat_overrun`` must instead read it as a sticky flag with those
+revisions and clear it with a configuration packet.
+
 Reset
 -----
 

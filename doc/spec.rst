@@ -450,11 +450,11 @@ term in place of ``~overrun_s3``. Two mappings give that term from spare cells:
      - The NOR2's new input
    * - ``oa21``
      - OA21x2 of the group nearest the flag: A1 ``~stat_overrun``, A2 ``config_valid_s0``
-       through a BUFx2 of the group nearest its inverter, B ``~overrun_s3``
+       through BUFx2 repeaters from its inverter, B ``~overrun_s3``
      - ``(~stat_overrun | config_valid_s0) & ~overrun_s3``
    * - ``aoi21``
-     - INVx1 on ``~overrun_s3`` and AOI21x1 of the group nearest the flag, BUFx2 of the group
-       nearest ``config_valid_s0`` on its QN: A1 ``stat_overrun``, A2 the buffered
+     - INVx1 on ``~overrun_s3`` and AOI21x1 of the group nearest the flag, BUFx2 repeaters from
+       the QN of ``config_valid_s0``: A1 ``stat_overrun``, A2 the buffered
        ``~config_valid_s0``, B ``overrun_s3``
      - ``~(stat_overrun & ~config_valid_s0 | overrun_s3)``
 
@@ -468,11 +468,14 @@ the r08 trial database the QN net of ``config_valid_s0`` runs 30 um to its inver
 so ``aoi21`` would have changed V4 to M6 there (run m01), while the three nets that ``oa21`` taps
 lie on M1 to M3.
 
-The wire from ``config_valid_s0`` to the flag's group is about 140 to 150 um. Without the buffer
-it would take the slew at the gate's input to about 390 ps at SS, over the 320 ps limit; with a
-buffer near the tap it is about 195 ps (placement estimate, design review N1). Two or three new
-nets join the spares and the NOR2, and the tie nets of the groups whose spares are taken lose
-their pins. The change adds no cell, moves none and changes no master, so the base layers, the
+The wire from ``config_valid_s0`` to the flag's group is about 140 to 150 um on M2 to M4. Without
+a buffer it would take the slew at the gate's input to about 390 ps at SS, over the 320 ps limit
+(placement estimate, design review N2). One BUFx2 beside the tap was not enough either: on the
+trial its 147 um of wire gave 393 ps at the OA21's A2 at SS in sign-off (run m01). The repeaters
+are therefore BUFx2 spares at least one for every 80 um of distance along x and y, the first in
+the group nearest the tap and each next in the group nearest its even share of the way to the
+gate. The new nets join the spares and the NOR2, and the tie nets of the groups whose spares are
+taken lose their pins. The change adds no cell, moves none and changes no master, so the base layers, the
 clock tree, the pins and the outline stay as they are, and only the touched nets are routed
 again, on M1 to M4.
 
@@ -486,18 +489,22 @@ whole database. The second session (``flow/route_held.tcl``) reads the changed d
 turns every other routed net into a special net whose wires are fixed shapes, so that the global
 and detailed routers route the touched nets alone, on M2 to M4, around metal that stays as it is.
 The third (``flow/route_splice.tcl``) copies the touched nets' new wires into the changed
-database, which the flow's final report and GDS steps then take. If the router cannot reach a
-spare's pin, because a held wire runs over it, the spare is set aside and the change is made
-again with the next nearest one (at most three attempts). No setup swap follows, since a swap
+database and checks the rules there, in 60 um tiles along the new wires, with the rule check that
+sign-off's routing check uses. The router keeps its spacing from the held shapes but not the
+corner spacing of M2 and M3 from their convex corners, so each marker on a new wire becomes a
+keep-out for the next attempt. If the router cannot reach a spare's pin, because a held wire runs
+over it, the spare is set aside and the change is made again with the next nearest one. The
+change stands when an attempt leaves neither kind of marker, at most the fourth. No setup swap follows, since a swap
 changes a threshold implant and so a base layer.
 
 On the r08 trial database (run m01), the ``aoi21`` mapping's first attempt left one short at the
 BUFx2 ``spare_30_buf_0``, whose output pin lay under a gated clock net's M2 wire, and its second
 took ``spare_30_buf_1`` and routed the eight touched nets with no marker on M1 to M4; sign-off's
-frozen check then found the QN net's VIA45 and VIA56 gone. The ``oa21`` mapping took
-``spare_3_oa21_0`` and ``spare_24_buf_0`` and routed its seven touched nets with no marker in one
-attempt, on M1 to M4 and the vias VIA12, VIA23 and VIA34 only, with 147.2 um of wire from the
-buffer to the gate.
+frozen check then found the QN net's VIA45 and VIA56 gone. The ``oa21`` mapping with one buffer
+routed seven nets on M1 to M4 and passed the frozen check, but sign-off found 393 ps of slew at
+the OA21's input and 7 corner spacing markers. With two repeaters (``spare_24_buf_0`` and
+``spare_23_buf_0``) and the rule check, its three attempts left 8, 1 and 0 markers, and the nine
+touched nets lie on M1 to M4 and the vias VIA12, VIA23 and VIA34 only.
 
 Hold after detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,9 +514,10 @@ release 1.1. The clock balance's swaps are applied to the routed database first
 (``flow/clock_apply.tcl``). Hold is then timed on its extraction in both modes at both corners, a
 session each, and every endpoint below the flow's 10 ps margin gets a chain of at most four BUFx2
 delay cells next to its pin, with only the new cells legalized. The touched nets are routed with
-every other net held, as for ``dmm_meco``; the held nets whose wires run over a new cell's pin are
-released and routed again with them, for at most two rounds. If markers are still left, every
-signal net is routed again from the guides, the route of release 1.1. The repaired database is
+every other net held, as for ``dmm_meco``, and checked after the copy; the held nets at a router's
+marker are routed again with them in the next session, and a rule check's marker becomes a
+keep-out, for at most four sessions. If markers are still left, every signal net is routed again
+from the guides, the route of release 1.1. The repaired database is
 timed again in the same four sessions, and the stage fails if an endpoint misses hold. The setup
 ECO's swaps are found on the repaired database and applied before the final report.
 

@@ -80,8 +80,10 @@ signoff-flow: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REP
 SIGNOFF_STEPS += meco-views signoff-dmm-meco meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share
 
 # Three sessions: the change and the guides, the detailed route of the touched nets with every
-# other net held, and the copy of their wires into the changed database. The route must leave no
-# marker. A spare whose pin the router could not reach is avoided in the next of three attempts.
+# other net held, and the copy of their wires into the changed database with a rule check around
+# them. A spare whose pin the router could not reach is avoided in the next attempt, and a rule
+# check's marker on a new wire becomes a keep-out for it, for at most four attempts. The stage
+# fails unless the last attempt leaves no marker of either kind.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow/route_splice.tcl
 	@mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_REPORTS)
 	rm -f $@ $(MECO_RESULTS)/6_0_meco* $(MECO_RESULTS)/meco_avoid.txt
@@ -93,18 +95,23 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow
 			|| { grep "MECO\|ERROR" $(MECO_LOGS)/6_0_$$(basename $$1).log; exit 1; }; \
 		grep "^MECO" $(MECO_LOGS)/6_0_$$(basename $$1).log; \
 	}; \
-	for attempt in 1 2 3; do \
+	finished=no; \
+	for attempt in 1 2 3 4; do \
 		echo "MECO attempt $$attempt"; \
 		session eco/meco; \
 		session flow/route_held; \
 		if grep -q "^MECO routing_markers 0$$" $(MECO_LOGS)/6_0_route_held.log; then \
 			session flow/route_splice; \
+			if grep -q "^MECO drc_tiles [0-9]* markers_on_routed_nets 0$$" $(MECO_LOGS)/6_0_route_splice.log; then \
+				finished=yes; break; \
+			fi; \
+		elif ! grep -q "^MECO spares_at_markers [1-9]" $(MECO_LOGS)/6_0_route_held.log; then \
 			break; \
 		fi; \
-		if ! grep -q "^MECO spares_at_markers [1-9]" $(MECO_LOGS)/6_0_route_held.log || [ $$attempt = 3 ]; then \
-			echo "MECO: the route of the touched nets left markers"; exit 1; \
-		fi; \
-	done
+	done; \
+	if [ $$finished != yes ]; then \
+		rm -f $@; echo "MECO: the route of the touched nets left markers"; exit 1; \
+	fi
 	test -f $@
 
 # No setup swaps: a swap changes a cell's threshold implant, which is not a metal mask

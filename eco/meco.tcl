@@ -9,17 +9,19 @@
 # its output and takes the new term in place of ~overrun_s3 (QN of overrun_s3). Two mappings give
 # the term (see "The mapping" below):
 #
-#   oa21   spare OA21x2  A1 ~stat_overrun (the flag's QN), A2 config_valid_s0 through a spare BUFx2
-#                        (the inverter on its QN), B ~overrun_s3;  Y = (~stat_overrun | config_valid_s0) & ~overrun_s3
-#   aoi21  spare INVx1 on ~overrun_s3, spare BUFx2 on ~config_valid_s0 (its QN), spare AOI21x1
-#                        A1 stat_overrun (the inverter on the flag's QN), A2 the buffered ~config_valid_s0,
-#                        B overrun_s3;  Y = ~(stat_overrun & ~config_valid_s0 | overrun_s3)
+#   oa21   spare OA21x2  A1 ~stat_overrun (the flag's QN), A2 config_valid_s0 (the inverter on its
+#                        QN) through spare BUFx2 repeaters, B ~overrun_s3
+#                        Y = (~stat_overrun | config_valid_s0) & ~overrun_s3
+#   aoi21  spare INVx1 on ~overrun_s3, spare BUFx2 repeaters from ~config_valid_s0 (its QN), spare
+#                        AOI21x1 A1 stat_overrun (the inverter on the flag's QN), A2 the buffered
+#                        ~config_valid_s0, B overrun_s3
+#                        Y = ~(stat_overrun & ~config_valid_s0 | overrun_s3)
 #
 # Every cell and net of the base is found by query: the registers by name, the NOR2 as the driver of
 # the flag's D, each inverter as the one inverter on its register's QN. The gate (and the INVx1) come
-# from the free spares of the group nearest the flag register, the BUFx2 from the group nearest the
-# config_valid_s0 net that it taps. No cell is added, removed, moved or resized, and fill and taps
-# stay.
+# from the free spares of the group nearest the flag register, the first BUFx2 from the group
+# nearest the config_valid_s0 net that it taps and the others along the way to the gate. No cell is
+# added, removed, moved or resized, and fill and taps stay.
 #
 # The touched nets lose their wires: the tapped nets, the tie nets of the groups whose spares are
 # taken, and the new nets. The detailed router,
@@ -201,10 +203,10 @@ if {[file exists $avoid_file]} {
   puts "MECO avoided spares: $avoided"
 }
 
-# The free spare of a kind in the group nearest a register, as x and y distance from the
-# group's centre (the mean of its cells' centres)
-proc nearest_spare {groups kind register avoided} {
-  lassign [center $register] rx ry
+# The free spare of a kind in the group nearest a point, as x and y distance from the group's
+# centre (the mean of its cells' centres), skipping the spares named in 'skip'
+proc nearest_spare {groups kind point label skip} {
+  lassign $point rx ry
   set best ""
   dict for {group spares} $groups {
     set sx 0
@@ -217,7 +219,7 @@ proc nearest_spare {groups kind register avoided} {
     set count [llength $spares]
     set distance [expr {abs($sx / $count - $rx) + abs($sy / $count - $ry)}]
     foreach spare $spares {
-      if {[lindex $spare 0] eq $kind && [[lindex $spare 1] getName] ni $avoided
+      if {[lindex $spare 0] eq $kind && [[lindex $spare 1] getName] ni $skip
           && ($best eq "" || $distance < [lindex $best 0])} {
         set best [list $distance $group [lindex $spare 1]]
         break
@@ -229,18 +231,39 @@ proc nearest_spare {groups kind register avoided} {
   }
   lassign $best distance group inst
   puts "MECO spare [$inst getName] ([[$inst getMaster] getName]) from group $group,\
-    [microns $distance] um from [$register getName]"
+    [microns $distance] um from $label"
   return $inst
 }
+
+# Repeaters on the config_valid_s0 wire
+# The wire from the tap to the gate runs on M2 to M4. On the r08 trial one BUFx2 beside the tap
+# left 393 ps of slew at the gate's input after 147 um (limit 320 ps), so a BUFx2 goes at least
+# every MECO_REPEATER_UM of distance along x and y: the first in the group nearest the tap, each
+# next in the group nearest its even share of the way to the gate.
+set repeater_um [expr {[info exists ::env(MECO_REPEATER_UM)] ? $::env(MECO_REPEATER_UM) : 80}]
+proc repeaters {groups from to label skip} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($distance) / ($::repeater_um * [[ord::get_db_block] getDbUnitsPerMicron]))))}]
+  set chain {}
+  for {set i 0} {$i < $count} {incr i} {
+    set point [list [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]]
+    set buf [nearest_spare $groups buf $point "$label, repeater [expr {$i + 1}] of $count" [concat $skip [lmap b $chain {$b getName}]]]
+    lappend chain $buf
+  }
+  return $chain
+}
+
 if {$mapping eq "oa21"} {
-  set gate [nearest_spare $groups oa21 $flag $avoided]
-  set buf [nearest_spare $groups buf $config_inverter $avoided]
-  set used [list $gate $buf]
+  set gate [nearest_spare $groups oa21 [center $flag] [$flag getName] $avoided]
+  set bufs [repeaters $groups [center $config_inverter] [center $gate] [$config_inverter getName] $avoided]
+  set used [concat [list $gate] $bufs]
 } else {
-  set inv [nearest_spare $groups inv $flag $avoided]
-  set gate [nearest_spare $groups aoi21 $flag $avoided]
-  set buf [nearest_spare $groups buf $config_valid $avoided]
-  set used [list $inv $gate $buf]
+  set inv [nearest_spare $groups inv [center $flag] [$flag getName] $avoided]
+  set gate [nearest_spare $groups aoi21 [center $flag] [$flag getName] $avoided]
+  set bufs [repeaters $groups [center $config_valid] [center $gate] [$config_valid getName] $avoided]
+  set used [concat [list $inv $gate] $bufs]
 }
 
 # The change
@@ -286,28 +309,36 @@ proc new_net {name} {
   return $net
 }
 
+# The repeater chain from a tapped net to the gate's A2; returns the nets that it creates
+proc chain {bufs tap name gate} {
+  set nets {}
+  set input $tap
+  foreach buf $bufs {
+    set index [llength $nets]
+    set output [new_net [expr {$index == [llength $bufs] - 1 ? $name : "${name}_$index"}]]
+    reconnect $buf A $input
+    reconnect $buf Y $output
+    lappend nets $output
+    set input $output
+  }
+  reconnect $gate A2 $input
+  return $nets
+}
+
 set next_n [new_net meco_stat_overrun_next_n]
 if {$mapping eq "oa21"} {
-  set config_buffered [new_net meco_config_valid_s0]
   set taps [list $flag_n $config_true $overrun_n]
-  set created [list $config_buffered $next_n]
-  reconnect $buf A $config_true
-  reconnect $buf Y $config_buffered
+  set created [concat [chain $bufs $config_true meco_config_valid_s0 $gate] [list $next_n]]
   reconnect $gate A1 $flag_n
-  reconnect $gate A2 $config_buffered
   reconnect $gate B $overrun_n
   reconnect $gate Y $next_n
 } else {
   set overrun [new_net meco_overrun_s3]
-  set config_buffered [new_net meco_config_valid_s0_n]
   set taps [list $overrun_n $config_n $flag_true]
-  set created [list $overrun $config_buffered $next_n]
+  set created [concat [list $overrun] [chain $bufs $config_n meco_config_valid_s0_n $gate] [list $next_n]]
   reconnect $inv A $overrun_n
   reconnect $inv Y $overrun
-  reconnect $buf A $config_n
-  reconnect $buf Y $config_buffered
   reconnect $gate A1 $flag_true
-  reconnect $gate A2 $config_buffered
   reconnect $gate B $overrun
   reconnect $gate Y $next_n
 }

@@ -136,10 +136,11 @@ HOLD_PLAN = rm -f $@ $@.* && \
 
 # The repair: delay cells of HOLD_CELL, at most HOLD_MAX_CHAIN on an endpoint (flow/hold_fix.tcl),
 # then the touched nets routed with every other net held (flow/route_held.tcl) and their wires
-# copied into the repaired database (flow/route_splice.tcl). The held nets at a marker are released
-# and routed with the touched nets in the next routing session, at most three. If markers are still
-# left, every signal net is routed again from its guides (flow/hold_route_all.tcl). The stage fails
-# unless the route that it keeps has no marker.
+# copied into the repaired database and checked there (flow/route_splice.tcl). The held nets at a
+# router's marker are released and routed with the touched nets in the next session, and a rule
+# check's marker on a new wire becomes a keep-out for it, for at most four sessions. If markers are
+# still left, every signal net is routed again from its guides (flow/hold_route_all.tcl). The
+# stage fails unless the route that it keeps has no marker.
 # Arguments: database stem, flow command, list of the plans, SDC of mode func, log folder.
 HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 	HOLD_DATABASE=$(1) HOLD_SDC=$(4) HOLD_LISTS=$(abspath $(3)) HOLD_CELL=BUFx2_ASAP7_75t_L HOLD_MAX_CHAIN=4 \
@@ -151,16 +152,23 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 		export ROUTE_HELD_STEM=6_0_hold ROUTE_HELD_TAG=HOLD ROUTE_HELD_RELEASE=1 ROUTE_SPLICE_OUT=6_1_fill \
 			ROUTE_SPLICE_SDC=$(abspath $(dir $@))/6_0_hold_edit.sdc && \
 		route=all && \
-		for session in 1 2 3; do \
+		for session in 1 2 3 4; do \
 			$(2) run RUN_SCRIPT=flow/route_held.tcl RUN_LOG_NAME_STEM=6_0_hold_route > /dev/null || exit 1; \
 			grep "^HOLD" $(5)/6_0_hold_route.log; \
-			if grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route.log; then route=held; break; fi; \
-			grep -q "^HOLD nets_to_release [1-9]" $(5)/6_0_hold_route.log || break; \
+			if grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route.log; then \
+				$(2) run RUN_SCRIPT=flow/route_splice.tcl RUN_LOG_NAME_STEM=6_0_hold_splice > /dev/null || exit 1; \
+				grep "^HOLD" $(5)/6_0_hold_splice.log | grep -v "^HOLD wire "; \
+				if grep -q "^HOLD drc_tiles [0-9]* markers_on_routed_nets 0$$" $(5)/6_0_hold_splice.log; then \
+					route=held; break; \
+				fi; \
+			else \
+				grep -q "^HOLD nets_to_release [1-9]" $(5)/6_0_hold_route.log || break; \
+			fi; \
 		done && \
 		if [ $$route = held ]; then \
-			$(2) run RUN_SCRIPT=flow/route_splice.tcl RUN_LOG_NAME_STEM=6_0_hold_splice > /dev/null && \
-			grep "^HOLD" $(5)/6_0_hold_splice.log | grep -v "^HOLD wire "; \
+			true; \
 		else \
+			rm -f $@; \
 			$(2) run RUN_SCRIPT=flow/hold_route_all.tcl RUN_LOG_NAME_STEM=6_0_hold_route_all > /dev/null && \
 			grep "^HOLD" $(5)/6_0_hold_route_all.log && \
 			grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route_all.log; \

@@ -59,7 +59,10 @@ if {[file exists $release_file]} {
 # A routed net held as a special net
 # Each path segment becomes a rectangle of the layer's width, extended by half the width at a
 # point without an extension of its own; each via becomes a via of the special wire, and each patch
-# a rectangle. Only the shapes count here, since the net is not routed in this session.
+# a rectangle. Only the shapes count here, since the net is not routed in this session. The router
+# keeps its spacing from these shapes, but not the corner spacing of M2 and M3 from their convex
+# corners, whether a via is held as a via or as the rectangles of its enclosures and cut (run m01);
+# the rule check of flow/route_splice.tcl catches those, and the next session keeps out of them.
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -158,6 +161,28 @@ foreach net [$block getNets] {
   dict set held [$net getName] 1
 }
 puts "$tag held_nets [dict size $held] shapes $shapes"
+
+# Keep-outs at the markers that the rule check of flow/route_splice.tcl found around the new wires
+# of an earlier session: an obstruction on the marker's layer, grown by KEEPOUT_GROW on each side,
+# which the routers keep their spacing from.
+set keepout_file $::env(RESULTS_DIR)/${stem}_keepout.txt
+set keepout_grow [expr {round(0.02 * [$block getDbUnitsPerMicron])}]
+if {[file exists $keepout_file]} {
+  set count 0
+  set channel [open $keepout_file]
+  while {[gets $channel line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "$tag: no layer $layer in $keepout_file"
+    }
+    odb::dbObstruction_create $block $tech_layer [expr {$x0 - $keepout_grow}] [expr {$y0 - $keepout_grow}] \
+      [expr {$x1 + $keepout_grow}] [expr {$y1 + $keepout_grow}]
+    incr count
+  }
+  close $channel
+  puts "$tag keepouts $count"
+}
 
 # Global and detailed routing of the touched nets
 # The global router sees the held wires as blockages and routes only the nets that are not special,

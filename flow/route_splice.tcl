@@ -3,8 +3,9 @@
 # Reads the change's database (ROUTE_HELD_STEM_edit.odb), in which the touched nets have no wires,
 # and the wires that flow/route_held.tcl routed, and encodes each wire again opcode by opcode. A
 # held net that the routing session released and routed again loses its old wire first. Every
-# other net keeps the wires that it had. The result is written as ROUTE_SPLICE_OUT.odb with the SDC
-# named by ROUTE_SPLICE_SDC.
+# other net keeps the wires that it had. The database is then checked around the new wires (below).
+# The result is written as ROUTE_SPLICE_OUT.odb with the SDC named by ROUTE_SPLICE_SDC, markers or
+# not; the stage's make rule decides whether it stands.
 
 set stem $::env(ROUTE_HELD_STEM)
 set tag $::env(ROUTE_HELD_TAG)
@@ -143,6 +144,85 @@ puts "$tag layers_of_the_change [lsort [dict keys $all_layers]]"
 
 if {![design_is_routed]} {
   error "$tag: the design has unrouted nets"
+}
+
+# Design rules around the new wires
+# The detailed router of flow/route_held.tcl checks the new wires against the held metal, but not
+# every rule against a special net's shapes: on the r08 trial it left corner spacing on M3 between
+# a new wire and a held via's convex corner, which the same rule check on this database finds.
+# The block is checked in tiles of ROUTE_CHECK_TILE um that hold a point of a new wire, and every
+# marker that names a routed net is written to STEM_keepout.txt as a keep-out for the next routing
+# session, which keeps the new wires away from it (flow/route_held.tcl).
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {int([expr {[info exists ::env(ROUTE_CHECK_TILE)] ? $::env(ROUTE_CHECK_TILE) : 60}] * $dbu)}]
+set routed [dict create]
+foreach net $nets {
+  dict set routed [$net getName] 1
+}
+set tiles [dict create]
+foreach net $nets {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      set previous {}
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set from [expr {[llength $previous] ? $previous : $point}]
+      lassign $from x0 y0
+      lassign $point x1 y1
+      set steps [expr {max(1, (abs($x1 - $x0) + abs($y1 - $y0)) / ($tile / 2))}]
+      for {set i 0} {$i <= $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / $steps}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / $steps}]
+        dict set tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] 1
+      }
+      set previous $point
+    }
+  }
+}
+set die [$block getDieArea]
+set keepouts {}
+set checked 0
+set markers 0
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  lassign $key tx ty
+  set box [list [expr {max([$die xMin], $tx * $tile - $dbu)}] [expr {max([$die yMin], $ty * $tile - $dbu)}] \
+    [expr {min([$die xMax], ($tx + 1) * $tile + $dbu)}] [expr {min([$die yMax], ($ty + 1) * $tile + $dbu)}]]
+  set report $::env(REPORTS_DIR)/${stem}_check.rpt
+  drt::check_drc -box $box -output_file $report -marker_name ${stem}_check_$checked
+  incr checked
+  set channel [open $report]
+  set sources {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {\S+} $text]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      set ours 0
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        incr markers
+        lappend keepouts [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] $sources]
+      }
+    }
+  }
+  close $channel
+}
+set keepouts [lsort -unique $keepouts]
+puts "$tag drc_tiles $checked markers_on_routed_nets [llength $keepouts]"
+if {[llength $keepouts]} {
+  set channel [open $::env(RESULTS_DIR)/${stem}_keepout.txt a]
+  foreach keepout $keepouts {
+    puts $channel $keepout
+    puts "$tag drc_marker $keepout"
+  }
+  close $channel
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).odb
 file copy -force $::env(ROUTE_SPLICE_SDC) $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).sdc

@@ -180,6 +180,28 @@ changed against the base (at most 1,077).
      - 0
      - 675
 
+The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
+touched nets, the layers of their new wires and the markers of the rule check on the copied wires
+in each attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 12 18 16
+
+   * - Run
+     - Base
+     - Stage
+     - Nets
+     - Layers
+     - Markers
+   * - `m01 <m01-metal-only-trial.rst>`_
+     - r08's routed database
+     - trials of the script: the whole database routed (stopped), then every other net held;
+       mappings ``aoi21`` and ``oa21``, one and two repeaters; partial sign-off
+     - 7 to 9
+     - M1 to M4, VIA12 to VIA34 (``oa21``)
+     - 8, 1, 0 (``oa21``, two repeaters)
+
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
 <release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from
 an empty build folder, which ended in SIGNOFF PASS for both.

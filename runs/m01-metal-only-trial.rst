@@ -31,7 +31,12 @@ Try     Mapping     Result                                                      
                     ``u_write_stage.epoch[0].u_tags.entry[102].entry_clk``: one short
 2       ``aoi21``   ``spare_30_buf_1`` (the first set aside): 8 nets routed on M1 to M4    0
 3       ``oa21``    ``spare_3_oa21_0`` and ``spare_24_buf_0``: 7 nets on M1 to M4          0
+4       ``oa21``    two repeaters, ``spare_24_buf_0`` and ``spare_23_buf_0``, and the      8, 1, 0
+                    rule check after each copy: three attempts (held vias as rectangles)
 ======  ==========  =====================================================================  ========
+
+The markers of tries 1 to 3 are the detailed router's own. Those of try 4 are the rule check's on
+the copied wires (below).
 
 Each routing session took about 4 minutes on 4 threads with the base's detailed route running
 beside it, its first pass reaching 10% in one second. The marker of try 1 made the script set that
@@ -74,3 +79,46 @@ in the base. On the trial that is ``oa21``, whose taps lie on M1 to M3 (try 3)::
     MECO wire spare_24_tie_low 9.8 um on M1 M2 M3 VIA12 VIA23
     MECO wire spare_3_tie_low 12.3 um on M1 M2 M3 M4 VIA12 VIA23 VIA34
     MECO layers_of_the_change M1 M2 M3 M4 VIA12 VIA23 VIA34
+
+One buffer is not enough, and the router misses a rule
+------------------------------------------------------
+
+A partial sign-off of try 3 (frozen, equiv, lvs, electrical, slack, routing) passed the frozen
+check, 15 of 15 with ``layers`` V4 to M9, and equivalence, and failed on two counts besides the
+trial base's hold miss::
+
+    fail slew/func/SS: 1 pins over; worst spare_3_oa21_0/A2 0.3934 ns (at most 0.32)
+    fail rules/Corner_Spacing/M3: 7 in .../routing/violations.txt: _01556_ and meco_config_valid_s0
+        at 142.695 16.441 um, _03761_ and net19015 at 130.527 7.428 um, _23199_ and
+        meco_config_valid_s0 at 190.287 50.016 um and 4 more
+
+The 147.2 um wire from one BUFx2 on M2 to M4 is too long, so the script now puts a BUFx2 at
+least every 80 um of distance (``MECO_REPEATER_UM``). The corner spacing markers lie between a new
+wire and a held net's convex corner, a via enclosure in each case that was looked at (net19015's
+VIA23 at 130.495 to 130.523 um, for one). The detailed router kept its ordinary spacing from the
+held shapes but not this rule, and it did not either when every held via was made the rectangles
+of its enclosures and cut (8 markers, against 6 with the vias held as vias). The reconstruction of
+the held wires was compared with the database's own shapes on 3,000 nets: every segment matched,
+and only the patches were extra.
+
+The copy session therefore runs the rule check that sign-off's routing check uses
+(``drt::check_drc``) in 60 um tiles along the new wires, and writes each marker on a routed net
+as a keep-out, an obstruction on its layer 20 nm larger on each side, for the next routing
+session. Try 4, with two repeaters and the held vias as rectangles (3,018,902 held shapes; the
+script now holds them as vias again, 1,498,714 shapes, since that made no difference to the rule
+and doubled the shapes)::
+
+    MECO attempt 1
+    MECO drc_tiles 3 markers_on_routed_nets 8
+    MECO attempt 2
+    MECO keepouts 8
+    MECO drc_tiles 3 markers_on_routed_nets 1
+    MECO attempt 3
+    MECO keepouts 9
+    MECO drc_tiles 3 markers_on_routed_nets 0
+    MECO wire meco_config_valid_s0 96.7 um on M1 M2 M3 M4 VIA12 VIA23 VIA34
+    MECO wire meco_config_valid_s0_0 54.9 um on M1 M2 M3 M4 VIA12 VIA23 VIA34
+    MECO layers_of_the_change M1 M2 M3 M4 VIA12 VIA23 VIA34
+
+The same check on the hold stage's route of 99 nets on this database found 16 corner spacing
+markers, which the hold stage now handles the same way.

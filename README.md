@@ -109,19 +109,48 @@ Against 1.0, release 1.1 changes `dmm_eco` only: its hold stage adds 51 delay ce
 every signal net again, which closes the hold miss of 1.0. The base's RTL, flow, database and
 views are those of 1.0. The integration notes list what changes for the chip.
 
-## Next revision of the base
+## Release 1.2 in progress
 
-The base flow at the head of the repository is that of the next revision of `dmm`, and has not
-been signed off: it places 561 spare cells in 33 groups after global placement (specification,
-section Spare cells), routes the clock trunk and spine on a double-spacing rule, and balances the
-routed clock tree by LVT to SLVT swaps of its cells (specification, section Clocking). The trials
-that decided them are in `runs/r08-spares-and-clock-trials.rst`. Routed with spares and the rule,
-the tree's skew was 65.9 ps at SS and 49.8 ps at FF, and 29.9 and 37.1 ps after the balance, while
-hold at FF missed by 4.8 ps: the base has no hold stage after detailed routing yet. The revision `dmm_meco`, a
-metal-only ECO on those spares that holds `stat_overrun` until a configuration packet, exists so
-far as a patch to a copy of the frozen sources with its bench (`make meco-source meco-bench`);
-its ECO script is not written. Release 1.1 stays buildable at 1ffab6a, and its figures above are
-those of that commit.
+Release 1.2 is not made yet. It adds a third revision and rebuilds the base:
+
+| Level | Built from | What it is |
+|---|---|---|
+| `dmm` | the frozen RTL (33407f4), by the flow | the base, now with 561 spare cells in 33 groups, the clock trunk and spine on a double-spacing rule, a post-route clock balance and a post-route hold stage |
+| `dmm_meco` | `dmm`'s final database, by the metal-only script `make meco` | the base with `stat_overrun` held until a configuration packet (interface document, Status outputs), made of spare cells and metal only |
+| `dmm_eco` | `dmm_meco`'s final database, by `make eco` | responses on the east third, with the held flag |
+
+`dmm` is still checked against the frozen RTL and its bench. `dmm_meco` and `dmm_eco` are checked
+against a copy of the sources that `make meco-source` patches (`eco/overrun`), with its own bench,
+coverage and mutants; the frozen RTL is not edited. That `dmm_eco` is equivalent to the patched RTL,
+not to the frozen one, is a departure from the requirements' I/O ECO, which release 1.2 states in
+the integration notes.
+
+What stands at the head of the repository, and what it was run on:
+
+- Spare cells (specification, section Spare cells): placed after global placement by
+  `flow/spares.tcl`, inputs tied low, outputs open, logic spares and ties dont_touch, the 66
+  spare flops in the scan chains on the core clock. They are counted apart from the function's
+  cells: 561 spare cells and 33 ties (run r08).
+- The clock rule and balance (specification, Clocking; runs r08 and r09): skew 65.9 ps routed and
+  29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF, by the flow's extraction.
+- The base's hold stage after detailed routing (specification, Hold after detailed routing),
+  whose route first routes the touched nets alone with every other net held, and falls back to
+  release 1.1's route of every signal net.
+- The metal-only change (specification, Held overrun flag in revision dmm_meco), run on r08's
+  routed database (run m01): OA21x2 `spare_3_oa21_0` and BUFx2 repeaters `spare_24_buf_0` and
+  `spare_23_buf_0`, 3 of the 561 spares, with the NOR2 that drives the flag's D; nine touched
+  nets routed on M1 to M4 and VIA12 to VIA34 only, so the masks that change are M1 to M4 and V1 to
+  V3 and the base layers, M5 to M9 and V4 to V8 stay; equivalent to the patched RTL's synthesis,
+  and the sign-off frozen check with those layers passed on the trial.
+- `dmm_eco` is built on `dmm_meco` (`ECO_BASE`), its 2% is counted against `dmm_meco`'s instances,
+  and `make eco-count` also checks that every spare keeps its place and master and that the
+  unused ones stay tied with open outputs. The I/O ECO leaves them so because every logic spare
+  and tie is dont_touch, which repair and buffering respect, and because its legalization locks
+  every cell but the new ones.
+
+Not done yet: the sign-off of the new base (run r09 is its build), `dmm_meco` on that base, the
+I/O ECO on `dmm_meco`, and the release run. Release 1.1 stays buildable at 1ffab6a, and the figures
+above the release sections are those of that commit.
 
 ## Building and testing
 
@@ -134,8 +163,10 @@ The test command, which CI runs on every landing, is:
     bash .ci/run
 
 It checks the lock, regenerates the test cases and compares them, runs the bench, coverage and
-mutants, runs the flow through global placement, runs `signoff run --early` on that database, and
-holds the placed design to the floorplan and scan rules.
+mutants, makes the patched copy of the sources and runs its bench, runs the flow through global
+placement, runs `signoff run --early` of `dmm`, `dmm_meco` and `dmm_eco` on that database, and
+holds the placed design to the floorplan and scan rules. It needs the Debian package `patch`,
+which it installs where missing.
 
 Other targets:
 
@@ -149,11 +180,14 @@ Other targets:
 | `make own-checks-selftest` | Each own check run on a planted bad input, which it must fail |
 | `make views` | Hand-off views of the base's final database under `build/views/dmm` |
 | `make route-repair` | The repair of the routed database's shorts tried in run r06b, which is not part of the flow |
-| `make eco` | The I/O ECO revision `dmm_eco` from the base's final database, under `build/eco`: pins, drivers and routing, the hold stage after detailed routing, and its instance count |
+| `make eco` | The I/O ECO revision `dmm_eco` from `dmm_meco`'s final database, under `build/eco`: pins, drivers and routing, the hold stage after detailed routing, and its instance and spare count |
 | `make views-eco`, `make signoff-dmm-eco`, `make eco-skew` | The ECO revision's hand-off views under `build/views/dmm_eco`, its sign-off run and its skew check |
 | `make eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share` | The scan shift, four-state reset, floorplan and utilization, and SLVT checks on the ECO revision |
 | `make meco-source`, `make meco-bench`, `make meco-function` | The patched copy of the frozen sources for `dmm_meco` under `build/meco/source`, its bench, and its bench, coverage and mutants through `signoff run` |
-| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on it, the views of both, `signoff run` on `dmm` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
+| `make meco-synth` | Synthesis of the patched copy, which equivalence compares `dmm_meco` and `dmm_eco` with |
+| `make meco` | The metal-only revision `dmm_meco` from the base's final database, under `build/meco`, with its layout pictures |
+| `make views-meco`, `make signoff-dmm-meco`, `make meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share` | Its hand-off views under `build/views/dmm_meco`, its sign-off run and its own checks |
+| `make signoff` | Every revision from a clean checkout: the base to GDS, `dmm_meco` on it, the I/O ECO on that, the views of each, `signoff run` on `dmm`, `dmm_meco` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
 
 ## Documents
 
