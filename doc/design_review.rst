@@ -460,9 +460,12 @@ The last column names the testbench case or the run that covers it.
      - High
      - After the copy, the database is checked in tiles along the new wires with the same rule
        check (``drt::check_drc``), and each marker on a routed net becomes a keep-out for the
-       next routing session. In the hold stage the held nets at a router marker are also
-       routed again with the touched nets.
-     - Run m01: 8, 1 and 0 markers in three attempts of the ``oa21`` mapping.
+       next routing session, or, where the held net there may be routed again, that net joins
+       the next session. The hold stage, whose 99 nets did not converge so, routes every signal
+       net again by default.
+     - Run m01: 8, 1 and 0 markers in three attempts of the ``oa21`` mapping, then sign-off
+       routing and drc passed on the trial. Run r09: 16, then 17 markers in the hold stage's
+       held route.
    * - N17
      - One BUFx2 beside the tap drives 147 um of M2 to M4: 393 ps of slew at the OA21's A2 at
        SS in sign-off, over the 320 ps limit.
@@ -493,9 +496,8 @@ The last column names the testbench case or the run that covers it.
      - Base margin: hold +1.9 ps at FF in release 1.1, and -3.7 to -4.8 ps at FF on the routed
        base with spares and the balanced tree, which had no hold stage after routing.
      - High
-     - The hold stage of ``dmm_eco`` runs on the base too, after the clock swaps, with the held
-       route of rows N13 and N16 and the full route as its fallback (specification, Hold after
-       detailed routing).
+     - The hold stage of ``dmm_eco`` runs on the base too, after the clock swaps, with the route
+       of every signal net (specification, Hold after detailed routing).
      - On r08's database: 46 delay cells, hold +5.6 ps at FF and +16.5 ps at SS, setup +11.5 ps
        at SS, in the stage's own timing of its extraction.
 

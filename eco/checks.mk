@@ -13,7 +13,7 @@ ECO_CHECKS = CHECKS_WORK=$(ECO_CHECKS_WORK) CELL_MODELS=$(CELL_MODELS) \
 
 .PHONY: eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share
 
-SIGNOFF_STEPS += eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share
+SIGNOFF_STEPS_eco += eco-scan-shift eco-xstate-gates eco-utilization eco-vt-share
 
 # Gate models built once for both simulations
 eco-scan-shift eco-xstate-gates: $(CELL_MODELS)

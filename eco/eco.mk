@@ -21,9 +21,12 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
 	$(MAKE) --no-print-directory eco-count
 
-# In make signoff the ECO is built after the base, and checked beside it
-signoff-flow: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
-SIGNOFF_STEPS += eco-views signoff-dmm-eco eco-count eco-count-selftest eco-skew
+# In make signoff the ECO is built after dmm_meco, and checked last
+.PHONY: signoff-flow-eco
+SIGNOFF_LEVELS += eco
+signoff-flow-eco: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
+signoff-flow: signoff-flow-eco
+SIGNOFF_STEPS_eco := eco-views signoff-dmm-eco eco-count eco-count-selftest eco-skew
 
 # Pins, drivers, repeaters and routing
 $(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/global_route_pre.tcl

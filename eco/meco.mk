@@ -73,11 +73,15 @@ MECO_SIGNOFF_OUT := build/signoff/dmm_meco
 MECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(MECO_WORK) FLOW_VARIANT=meco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# As for the ECO, the steps after the change read it as it stands.
+# As for the ECO, the steps after the change read it as it stands. In make signoff it is built after
+# the base, and checked beside the I/O ECO's flow.
 meco: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REPORTS)/6_final_change.png $(MECO_SYNTH)
 
-signoff-flow: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REPORTS)/6_final_change.png $(MECO_SYNTH)
-SIGNOFF_STEPS += meco-views signoff-dmm-meco meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share
+.PHONY: signoff-flow-meco
+SIGNOFF_LEVELS += meco
+signoff-flow-meco: $(MECO_RESULTS)/6_final.odb $(MECO_REPORTS)/6_final.png $(MECO_REPORTS)/6_final_change.png $(MECO_SYNTH)
+signoff-flow: signoff-flow-meco
+SIGNOFF_STEPS_meco := meco-views signoff-dmm-meco meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share
 
 # Three sessions: the change and the guides, the detailed route of the touched nets with every
 # other net held, and the copy of their wires into the changed database with a rule check around

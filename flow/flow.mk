@@ -135,12 +135,16 @@ HOLD_PLAN = rm -f $@ $@.* && \
 	test $$status = 0 && cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
 
 # The repair: delay cells of HOLD_CELL, at most HOLD_MAX_CHAIN on an endpoint (flow/hold_fix.tcl),
-# then the touched nets routed with every other net held (flow/route_held.tcl) and their wires
-# copied into the repaired database and checked there (flow/route_splice.tcl). The held nets at a
-# router's marker are released and routed with the touched nets in the next session, and a rule
-# check's marker on a new wire becomes a keep-out for it, for at most four sessions. If markers are
-# still left, every signal net is routed again from its guides (flow/hold_route_all.tcl). The
-# stage fails unless the route that it keeps has no marker.
+# then the route. With HOLD_ROUTE = all, the default, every signal net is routed again from its
+# guides (flow/hold_route_all.tcl), as in release 1.1. With HOLD_ROUTE = held, the touched nets are
+# first routed with every other net held (flow/route_held.tcl) and their wires copied into the
+# repaired database and checked there (flow/route_splice.tcl); the held nets at a marker are
+# released and routed with the touched nets in the next session, for at most four sessions, and
+# the route of every signal net follows if markers are still left. On r09 the held route did not
+# converge: each session's new wires broke the corner spacing of M2 and M3 against held convex
+# corners at 16 or 17 places (runs/r09-base-with-spares.rst), so it is not the default. The stage
+# fails unless the route that it keeps has no marker.
+HOLD_ROUTE ?= all
 # Arguments: database stem, flow command, list of the plans, SDC of mode func, log folder.
 HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 	HOLD_DATABASE=$(1) HOLD_SDC=$(4) HOLD_LISTS=$(abspath $(3)) HOLD_CELL=BUFx2_ASAP7_75t_L HOLD_MAX_CHAIN=4 \
@@ -152,7 +156,7 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 		export ROUTE_HELD_STEM=6_0_hold ROUTE_HELD_TAG=HOLD ROUTE_HELD_RELEASE=1 ROUTE_SPLICE_OUT=6_1_fill \
 			ROUTE_SPLICE_SDC=$(abspath $(dir $@))/6_0_hold_edit.sdc && \
 		route=all && \
-		for session in 1 2 3 4; do \
+		for session in $(if $(filter held,$(HOLD_ROUTE)),1 2 3 4); do \
 			$(2) run RUN_SCRIPT=flow/route_held.tcl RUN_LOG_NAME_STEM=6_0_hold_route > /dev/null || exit 1; \
 			grep "^HOLD" $(5)/6_0_hold_route.log; \
 			if grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route.log; then \

@@ -151,8 +151,7 @@ if {![design_is_routed]} {
 # every rule against a special net's shapes: on the r08 trial it left corner spacing on M3 between
 # a new wire and a held via's convex corner, which the same rule check on this database finds.
 # The block is checked in tiles of ROUTE_CHECK_TILE um that hold a point of a new wire, and every
-# marker that names a routed net is written to STEM_keepout.txt as a keep-out for the next routing
-# session, which keeps the new wires away from it (flow/route_held.tcl).
+# marker that names a routed net is taken up in the next routing session (below).
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {int([expr {[info exists ::env(ROUTE_CHECK_TILE)] ? $::env(ROUTE_CHECK_TILE) : 60}] * $dbu)}]
 set routed [dict create]
@@ -216,13 +215,68 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
 }
 set keepouts [lsort -unique $keepouts]
 puts "$tag drc_tiles $checked markers_on_routed_nets [llength $keepouts]"
-if {[llength $keepouts]} {
-  set channel [open $::env(RESULTS_DIR)/${stem}_keepout.txt a]
-  foreach keepout $keepouts {
-    puts $channel $keepout
-    puts "$tag drc_marker $keepout"
+
+# What the next session does at each marker
+# The held net at a marker is released, so that the next session routes it with the touched nets
+# and the router checks every rule between them. With ROUTE_HELD_RELEASE set, any held signal net
+# is released; without it, only one whose wires lie on the layers up to ROUTE_HELD_TOP, so that no
+# upper layer changes. A marker without such a net becomes a keep-out on its layer instead.
+set release_any [expr {[info exists ::env(ROUTE_HELD_RELEASE)] && $::env(ROUTE_HELD_RELEASE)}]
+set top [expr {[info exists ::env(ROUTE_HELD_TOP)] ? $::env(ROUTE_HELD_TOP) : $::env(MAX_ROUTING_LAYER)}]
+set allowed {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend allowed [$layer getName]
+    if {[$layer getName] eq $top} {
+      break
+    }
+  }
+}
+set release [dict create]
+set kept {}
+foreach keepout $keepouts {
+  set names {}
+  foreach source [lindex $keepout 5] {
+    if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set outside 0
+      foreach layer [lindex [wire_layers $net] 0] {
+        if {[regexp {^M[0-9]+$} $layer] && $layer ni $allowed} {
+          set outside 1
+        }
+      }
+      if {$release_any || !$outside} {
+        lappend names $name
+      }
+    }
+  }
+  if {[llength $names]} {
+    foreach name $names {
+      dict set release $name 1
+    }
+    puts "$tag drc_marker $keepout: release [lsort -unique $names]"
+  } else {
+    lappend kept $keepout
+    puts "$tag drc_marker $keepout: keep-out"
+  }
+}
+if {[dict size $release]} {
+  set channel [open $::env(RESULTS_DIR)/${stem}_release.txt a]
+  foreach name [dict keys $release] {
+    puts $channel [list $name]
   }
   close $channel
 }
+if {[llength $kept]} {
+  set channel [open $::env(RESULTS_DIR)/${stem}_keepout.txt a]
+  foreach keepout $kept {
+    puts $channel $keepout
+  }
+  close $channel
+}
+puts "$tag drc_next release [dict size $release] keepouts [llength $kept]"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).odb
 file copy -force $::env(ROUTE_SPLICE_SDC) $::env(RESULTS_DIR)/$::env(ROUTE_SPLICE_OUT).sdc

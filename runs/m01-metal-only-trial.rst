@@ -122,3 +122,21 @@ and doubled the shapes)::
 
 The same check on the hold stage's route of 99 nets on this database found 16 corner spacing
 markers, which the hold stage now handles the same way.
+
+The partial sign-off of try 4's final database (the same eight checks as before) then read::
+
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       15 of 15 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        30 of 36 items passed
+        fail hold/func/FF: -0.003586 ns (at least 0), scan_in[2] to u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]$_DFF_P_/SI; 1 of 10687 endpoints miss
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+
+The one miss is the trial base's own hold miss at ``scan_in[2]``, which the base's hold stage
+repairs before ``dmm_meco`` starts in the flow; setup passes in both modes at every corner. Not
+run on the trial: the function checks (the patched copy's bench passes on its own, 15 of 15), gate
+simulation, power, IR, timing views and the rest of a whole sign-off run, which ``dmm_meco`` gets
+on the signed-off base.

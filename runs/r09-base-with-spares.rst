@@ -1,0 +1,83 @@
+r09: the base with spares, the clock rule and balance, and the post-route hold stage
+======================================================================================
+
+The base flow of the next release, built from an empty build folder on the project's own
+checkout (``make route``, then ``make finish``), at 8 threads and 12 for routing, with trial runs
+and CI sharing the machine for most of it. The flow's stages up to detailed routing are those of
+commit 9c8959d, unchanged since; the hold stage is that of commit 779a67d. It is a build for the
+scripts, not the release run.
+
+Up to detailed routing
+----------------------
+
+=========================================  =============================================
+Figure                                     r09
+=========================================  =============================================
+Spare cells                                561 in 33 groups (7 grid points dropped over
+                                           banks), 33 ties, 69.8 um2, 1.12% of 52,996
+                                           standard cells after placement
+Placed setup at SS, after the placement    -74.6 ps (11,905 ps in all)
+stage's repair
+Detailed route                             6 passes, 24,015, 5,384, 4,580, 259, 11, 0
+                                           markers, 47.0 minutes on 12 threads
+=========================================  =============================================
+
+Every figure up to here that was compared equals that of the combined trial of run r08, built
+from the same scripts at the same thread counts: the clock balance found the same 37 swaps and the
+same skew, 65.9 ps routed and 29.9 ps balanced at SS, with setup +11.5 ps at SS and hold
+-4.8 ps at FF before the hold stage::
+
+    CLOCK before arrival 388.4 to 454.3 ps skew 65.9 ps setup_wns_ps 14.4 hold_wns_fast_ps -4.8
+    CLOCK after arrival 388.5 to 418.4 ps skew 29.9 ps setup_wns_ps 11.5 hold_wns_fast_ps -4.8
+    CLOCK swaps 37
+
+The hold stage
+--------------
+
+With the clock swaps applied (``5_4_clock.odb``), the four hold plans read::
+
+    HOLD 5_4_clock func fast hold_worst_ps -3.7 below_margin 46 failing 1 setup_worst_ps 323.6
+    HOLD 5_4_clock func slow hold_worst_ps -3.7 below_margin 1 failing 1 setup_worst_ps 11.5
+
+and the repair put 46 BUFx2 delay cells at the 46 endpoints below the 10 ps margin, 92 nets
+touched. Its route, with every other net held (specification, Hold after detailed routing):
+
+=======  =============================================================  =====================
+Session  What it routed                                                 Markers
+=======  =============================================================  =====================
+1        the 92 touched nets                                            7 (router): held
+                                                                        wires over the new
+                                                                        cells' pins
+2        and the 7 held nets at those markers                           0 (router), then 16
+                                                                        corner spacing
+                                                                        (rule check)
+3        the same, with the 16 markers as keep-outs                     8 (router): keep-outs
+                                                                        against the released
+                                                                        nets' own paths
+4        and the 3 held nets at those markers                           6 (router)
+=======  =============================================================  =====================
+
+Session 4 ended with markers, so the stage fell back to the route of release 1.1: every one of the
+54,003 signal nets routed again from its guides. The keep-outs of session 3 stood in the way of the
+nets that the check had flagged, so the script now releases the held net at a rule-check marker
+instead, and keeps a keep-out only where that net may not be routed again (``dmm_meco``'s nets
+above M4). Tried on r08's database, which is this run's, at 4 threads:
+
+=======  =============================================================  =====================
+Session  What it routed                                                 Markers
+=======  =============================================================  =====================
+1        the 92 touched nets and the 7 held nets of the first           0 (router), 16 corner
+         session's router markers                                       spacing (rule check)
+2        and the 15 held nets at those 16 markers                       0 (router), 17 corner
+                                                                        spacing (rule check)
+=======  =============================================================  =====================
+
+Every released net's new route met other held convex corners, so releasing does not converge
+either, and the trial was stopped. The hold stage therefore keeps the route of every signal net
+as its default (``HOLD_ROUTE = all``), and the held route stays in the flow as an option
+(``HOLD_ROUTE = held``). The metal-only change, with nine nets, did converge with keep-outs
+(run m01).
+
+A first attempt of the stage stopped at the end of its second routing session with an incomplete
+command: ``flow/route_held.tcl`` was being edited while the session read it. The stage was run
+again from the repair.

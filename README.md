@@ -8,10 +8,12 @@ banks while reads of the next cycle see the old contents. It is one flat ASAP7 b
 850 MHz, with 14 SRAM macros (8 banks, 6 two-port write buffers), taken from SystemVerilog through
 OpenROAD-flow-scripts.
 
-Two revisions ship. The base revision `dmm` has the read responses on the west third of the south
-edge. The ECO revision `dmm_eco` moves them to the east third and meets tighter port budgets; it
-is made by a script from the base's final database, with the same RTL, clock tree, macros,
-outline and other pins.
+Two revisions ship in release 1.1. The base revision `dmm` has the read responses on the west
+third of the south edge. The ECO revision `dmm_eco` moves them to the east third and meets tighter
+port budgets; it is made by a script from the base's final database, with the same RTL, clock
+tree, macros, outline and other pins. Release 1.2, not yet made, gives the base spare cells and
+adds a metal-only revision `dmm_meco` between them, which holds `stat_overrun` until a
+configuration packet (section Release 1.2 in progress).
 
 | Base revision `dmm` (run r07) | ECO revision `dmm_eco` (run e08) |
 |---|---|
@@ -134,8 +136,10 @@ What stands at the head of the repository, and what it was run on:
 - The clock rule and balance (specification, Clocking; runs r08 and r09): skew 65.9 ps routed and
   29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF, by the flow's extraction.
 - The base's hold stage after detailed routing (specification, Hold after detailed routing),
-  whose route first routes the touched nets alone with every other net held, and falls back to
-  release 1.1's route of every signal net.
+  with release 1.1's route of every signal net. On run r09 it put 46 delay cells at the 46
+  endpoints below the 10 ps margin. Routing only the touched nets with every other net held, as
+  the metal-only change does, left 16 or 17 corner spacing markers in every session there and
+  did not converge, so it is an option (`HOLD_ROUTE=held`), not the default.
 - The metal-only change (specification, Held overrun flag in revision dmm_meco), run on r08's
   routed database (run m01): OA21x2 `spare_3_oa21_0` and BUFx2 repeaters `spare_24_buf_0` and
   `spare_23_buf_0`, 3 of the 561 spares, with the NOR2 that drives the flag's D; nine touched
