@@ -461,8 +461,8 @@ The last column names the testbench case or the run that covers it.
      - After the copy, the database is checked in tiles along the new wires with the same rule
        check (``drt::check_drc``), and each marker on a routed net becomes a keep-out for the
        next routing session, or, where the held net there may be routed again, that net joins
-       the next session. The hold stage, whose 99 nets did not converge so, routes every signal
-       net again by default.
+       the next session. The hold stage repairs at a 2 ps margin, which keeps its new nets to a
+       few; with 99 nets it did not converge.
      - Run m01: 8, 1 and 0 markers in three attempts of the ``oa21`` mapping, then sign-off
        routing and drc passed on the trial. Run r09: 16, then 17 markers in the hold stage's
        held route.
@@ -496,10 +496,13 @@ The last column names the testbench case or the run that covers it.
      - Base margin: hold +1.9 ps at FF in release 1.1, and -3.7 to -4.8 ps at FF on the routed
        base with spares and the balanced tree, which had no hold stage after routing.
      - High
-     - The hold stage of ``dmm_eco`` runs on the base too, after the clock swaps, with the route
-       of every signal net (specification, Hold after detailed routing).
-     - On r08's database: 46 delay cells, hold +5.6 ps at FF and +16.5 ps at SS, setup +11.5 ps
-       at SS, in the stage's own timing of its extraction.
+     - The hold stage of ``dmm_eco`` runs on the base too, after the clock swaps, at a margin of
+       its own, 2 ps in plans that time hold as sign-off does, with the held route of rows N13
+       and N16 and the route of every signal net as its fallback (specification, Hold after
+       detailed routing).
+     - On r08's database at the flow's 10 ps: 46 delay cells, hold +5.6 ps at FF and +16.5 ps at
+       SS in the stage's own timing, but a held route that did not converge. At 2 ps: one delay
+       cell and a held route with no marker (run r09).
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

@@ -512,13 +512,19 @@ Hold after detailed routing
 From the next revision of the base on, ``dmm`` has the hold stage that ``dmm_eco`` has had since
 release 1.1. The clock balance's swaps are applied to the routed database first
 (``flow/clock_apply.tcl``). Hold is then timed on its extraction in both modes at both corners, a
-session each, and every endpoint below the flow's 10 ps margin gets a chain of at most four BUFx2
-delay cells next to its pin, with only the new cells legalized. Then comes
-every signal net routed again from its guides, the route of release 1.1. Routing only the
-touched nets with every other net held, as for ``dmm_meco``, did not converge on the base of run
-r09: the new wires of each session broke the corner spacing of M2 and M3 against held convex
-corners at 16 or 17 places, whether the nets at the markers were kept out or routed again with
-them. That route stays in the flow as an option (``HOLD_ROUTE = held``). The repaired database is
+session each, as sign-off times it, and every endpoint below the stage's 2 ps margin gets a chain
+of at most four BUFx2 delay cells next to its pin, with only the new cells legalized. The touched
+nets are routed with every other net held, as for ``dmm_meco``, and checked after the copy; the
+held nets at a marker are routed again with them in the next session, for at most four sessions.
+If markers are still left, every signal net is routed again from its guides, the route of
+release 1.1.
+
+The margin is the stage's own. The plans agreed with sign-off within 0.2 ps where both were read
+(runs e08 and r09), and the flow's 10 ps is for the estimates before routing. At 10 ps the base
+of run r09 needed 46 delay cells, and the held route of their 99 nets broke the corner spacing of
+M2 and M3 against held convex corners at 16 or 17 places in every session, whether the nets there
+were kept out or routed again; the whole route again would take about 45 minutes. At 2 ps it needed
+one cell, and the held route converged in two sessions. The repaired database is
 timed again in the same four sessions, and the stage fails if an endpoint misses hold. The setup
 ECO's swaps are found on the repaired database and applied before the final report.
 

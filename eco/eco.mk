@@ -38,7 +38,7 @@ $(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/g
 # Hold on the routed database, as in the base flow (HOLD_PLAN, HOLD_FIX and HOLD_CHECK in
 # flow/flow.mk)
 $(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb flow/hold_extract.tcl flow/hold_plan.tcl \
-		$(ECO_FUNC_SDC) $(FLOW_SHIFT_SDC)
+		$(ECO_FUNC_SDC) $(FLOW_SHIFT_SDC) $(HOLD_SETTINGS)
 	$(call HOLD_PLAN,6_0_io_eco,$(ECO_ORFS),$(ECO_LOGS),$(ECO_FUNC_SDC))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt flow/hold_fix.tcl flow/route_held.tcl \

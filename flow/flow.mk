@@ -120,13 +120,13 @@ $(FLOW_RESULTS)/5_4_clock.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_c
 FLOW_FUNC_SDC := constraints/dmm_func.sdc
 FLOW_SHIFT_SDC := constraints/dmm_shift.sdc
 HOLD_PLAN = rm -f $@ $@.* && \
-	HOLD_DATABASE=$(1) $(2) run RUN_SCRIPT=flow/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
+	HOLD_DATABASE=$(1) $(2) HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN) run RUN_SCRIPT=flow/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
 	jobs="" && \
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			HOLD_DATABASE=$(1) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIST=$(abspath $@).$$mode.$$corner \
 			HOLD_SDC=$$( [ $$mode = func ] && echo $(4) || echo $(FLOW_SHIFT_SDC) ) \
-			$(2) run RUN_SCRIPT=flow/hold_plan.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner > /dev/null & \
+			$(2) HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN) run RUN_SCRIPT=flow/hold_plan.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner > /dev/null & \
 			jobs="$$jobs $$!"; \
 		done; \
 	done; \
@@ -135,20 +135,32 @@ HOLD_PLAN = rm -f $@ $@.* && \
 	test $$status = 0 && cat $@.func.slow $@.func.fast $@.shift.slow $@.shift.fast > $@
 
 # The repair: delay cells of HOLD_CELL, at most HOLD_MAX_CHAIN on an endpoint (flow/hold_fix.tcl),
-# then the route. With HOLD_ROUTE = all, the default, every signal net is routed again from its
-# guides (flow/hold_route_all.tcl), as in release 1.1. With HOLD_ROUTE = held, the touched nets are
-# first routed with every other net held (flow/route_held.tcl) and their wires copied into the
-# repaired database and checked there (flow/route_splice.tcl); the held nets at a marker are
-# released and routed with the touched nets in the next session, for at most four sessions, and
-# the route of every signal net follows if markers are still left. On r09 the held route did not
-# converge: each session's new wires broke the corner spacing of M2 and M3 against held convex
-# corners at 16 or 17 places (runs/r09-base-with-spares.rst), so it is not the default. The stage
-# fails unless the route that it keeps has no marker.
-HOLD_ROUTE ?= all
+# then the route. With HOLD_ROUTE = held, the default, the touched nets are first routed with every
+# other net held (flow/route_held.tcl) and their wires copied into the repaired database and
+# checked there (flow/route_splice.tcl); the held nets at a marker are released and routed with
+# the touched nets in the next session, for at most four sessions. If markers are still left, or
+# with HOLD_ROUTE = all, every signal net is routed again from its guides (flow/hold_route_all.tcl),
+# as in release 1.1. The stage fails unless the route that it keeps has no marker.
+# The stage repairs the endpoints below HOLD_STAGE_MARGIN in its plans, which time hold as sign-off
+# does and agreed with it within 0.2 ps (runs e08 and m01). At the flow's 10 ps margin, r09 needed
+# 46 delay cells, and the held route of their 99 nets broke the corner spacing of M2 and M3 at 16 or
+# 17 places in every session; at 2 ps it needed one cell, and the held route of 3 nets converged in
+# two sessions (runs/r09-base-with-spares.rst).
+HOLD_ROUTE ?= held
+HOLD_STAGE_MARGIN ?= 2
+
+# The stage's settings, rewritten only when they change, so that the plans are made again then
+HOLD_SETTINGS := $(FLOW_SETTINGS)/hold_stage.txt
+$(HOLD_SETTINGS): hold-settings
+	@mkdir -p $(@D)
+	@echo "HOLD_STAGE_MARGIN=$(HOLD_STAGE_MARGIN) HOLD_ROUTE=$(HOLD_ROUTE)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+.PHONY: hold-settings
+hold-settings:
 # Arguments: database stem, flow command, list of the plans, SDC of mode func, log folder.
 HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 	HOLD_DATABASE=$(1) HOLD_SDC=$(4) HOLD_LISTS=$(abspath $(3)) HOLD_CELL=BUFx2_ASAP7_75t_L HOLD_MAX_CHAIN=4 \
-		$(2) run RUN_SCRIPT=flow/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null && \
+		$(2) HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN) run RUN_SCRIPT=flow/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null && \
 	grep "^HOLD" $(5)/6_0_hold_fix.log | grep -v "^HOLD placed" && \
 	if grep -q "^HOLD nothing to repair" $(5)/6_0_hold_fix.log; then \
 		test -f $@; \
@@ -185,7 +197,7 @@ HOLD_CHECK = awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END {
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
 $(FLOW_RESULTS)/5_4_clock_hold.txt: $(FLOW_RESULTS)/5_4_clock.odb flow/hold_extract.tcl flow/hold_plan.tcl \
-		$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
+		$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(HOLD_SETTINGS)
 	$(call HOLD_PLAN,5_4_clock,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_clock_hold.txt flow/hold_fix.tcl flow/route_held.tcl \

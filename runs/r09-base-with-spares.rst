@@ -57,8 +57,9 @@ Session  What it routed                                                 Markers
 4        and the 3 held nets at those markers                           6 (router)
 =======  =============================================================  =====================
 
-Session 4 ended with markers, so the stage fell back to the route of release 1.1: every one of the
-54,003 signal nets routed again from its guides. The keep-outs of session 3 stood in the way of the
+Session 4 ended with markers, so the stage fell back to the route of release 1.1, every one of
+the 54,003 signal nets routed again from its guides; that route was stopped after its third pass
+(24,341, 3,725 markers) when the stage's margin changed (below). The keep-outs of session 3 stood in the way of the
 nets that the check had flagged, so the script now releases the held net at a rule-check marker
 instead, and keeps a keep-out only where that net may not be routed again (``dmm_meco``'s nets
 above M4). Tried on r08's database, which is this run's, at 4 threads:
@@ -73,10 +74,29 @@ Session  What it routed                                                 Markers
 =======  =============================================================  =====================
 
 Every released net's new route met other held convex corners, so releasing does not converge
-either, and the trial was stopped. The hold stage therefore keeps the route of every signal net
-as its default (``HOLD_ROUTE = all``), and the held route stays in the flow as an option
-(``HOLD_ROUTE = held``). The metal-only change, with nine nets, did converge with keep-outs
-(run m01).
+with 99 nets either, and the trial was stopped. The metal-only change, with nine nets, had
+converged with keep-outs (run m01), so the number of new wires decides it.
+
+The stage's plans time hold as sign-off does, one corner a session with the clock gates' arcs as
+sign-off reads them, and they agreed with sign-off within 0.2 ps where both were read (the
+``scan_in[2]`` hold of this database: -3.7 ps at FF in the plans, -3.586 ps in m01's sign-off of
+the same base). The flow's 10 ps margin is for the estimates of placement and global routing. The
+stage's margin is therefore its own (``HOLD_STAGE_MARGIN``, 2 ps). On this database at 2 ps, at 4
+threads::
+
+    HOLD 5_4_clock func fast hold_worst_ps -3.7 below_margin 1 failing 1 setup_worst_ps 323.6
+    HOLD u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]$_DFF_P_/SI cells 1 hold_ps -3.8/-3.8 cell_delay_ps 30.8/15.5
+    HOLD nets_to_release 1: {u_write_stage.epoch\[0\].u_tags.entry\[30\].entry_clk}
+    HOLD routing_markers 1
+    HOLD released_nets 1
+    HOLD routing_markers 0
+    HOLD wires_copied 3 of which released 1
+    HOLD layers_of_the_change M1 M2 M3 M4 VIA12 VIA23 VIA34
+    HOLD drc_tiles 2 markers_on_routed_nets 0
+
+One delay cell, and its two nets and the gated clock net over the cell's pin routed in two
+sessions with no marker, in about 12 minutes. The held route at 2 ps is the stage's default from
+here on (``HOLD_ROUTE = held``), with the route of every signal net as its fallback.
 
 A first attempt of the stage stopped at the end of its second routing session with an incomplete
 command: ``flow/route_held.tcl`` was being edited while the session read it. The stage was run

@@ -135,11 +135,11 @@ What stands at the head of the repository, and what it was run on:
   cells: 561 spare cells and 33 ties (run r08).
 - The clock rule and balance (specification, Clocking; runs r08 and r09): skew 65.9 ps routed and
   29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF, by the flow's extraction.
-- The base's hold stage after detailed routing (specification, Hold after detailed routing),
-  with release 1.1's route of every signal net. On run r09 it put 46 delay cells at the 46
-  endpoints below the 10 ps margin. Routing only the touched nets with every other net held, as
-  the metal-only change does, left 16 or 17 corner spacing markers in every session there and
-  did not converge, so it is an option (`HOLD_ROUTE=held`), not the default.
+- The base's hold stage after detailed routing (specification, Hold after detailed routing), at a
+  margin of its own, 2 ps in plans that time hold as sign-off does. Its delay cells' nets are
+  routed with every other net held, as the metal-only change's are, and release 1.1's route of
+  every signal net is the fallback. At the flow's 10 ps margin run r09 needed 46 delay cells,
+  whose held route did not converge; at 2 ps it needed one, routed in two sessions.
 - The metal-only change (specification, Held overrun flag in revision dmm_meco), run on r08's
   routed database (run m01): OA21x2 `spare_3_oa21_0` and BUFx2 repeaters `spare_24_buf_0` and
   `spare_23_buf_0`, 3 of the 561 spares, with the NOR2 that drives the flag's D; nine touched
