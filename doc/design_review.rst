@@ -478,8 +478,9 @@ The last column names the testbench case or the run that covers it.
      - Medium
      - The trunk and spine on a double-spacing rule, and a post-route balance of the tree's cells
        by LVT to SLVT swaps on the extracted clock nets (specification, Clocking).
-     - Run r08: 65.9 ps routed and 29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF; the
-       base build of run r09 gave the same figures at its balance step.
+     - Run r08: 65.9 ps routed and 29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF. Run
+       r09: ``make skew`` on the final database 29.9 ps at SS and 37.1 ps at FF, in both modes,
+       and SIGNOFF PASS.
    * - B2
      - Base margin: clock nets on the default routing rule. ``create_ndr`` took no value form in
        r06, and the rule built through the database was never routed.
@@ -501,8 +502,9 @@ The last column names the testbench case or the run that covers it.
        and N16 and the route of every signal net as its fallback (specification, Hold after
        detailed routing).
      - On r08's database at the flow's 10 ps: 46 delay cells, hold +5.6 ps at FF and +16.5 ps at
-       SS in the stage's own timing, but a held route that did not converge. At 2 ps: one delay
-       cell and a held route with no marker (run r09).
+       SS in the stage's own timing, but a held route that did not converge. Run r09 at 2 ps: one
+       delay cell, a held route with no marker, and in sign-off hold +4.5 ps at FF and +17.2 ps
+       at SS, setup +11.5 ps at SS, SIGNOFF PASS.
 
 Two smaller points went into the plan without a row. The review estimated the synthesized size at
 ENTRIES = 128 at about 28,000 cells, so the planned size is corrected after the first synthesis

@@ -312,7 +312,9 @@ Release 1.2, in progress
 ------------------------
 
 Release 1.2 is not made yet; this section says what it changes, so that the chip can plan for
-it. It ships three revisions:
+it. The new base has been built and signed off once (run r09: setup +11.5 ps at SS, hold +4.5 ps
+at FF, skew 29.9 ps at SS), but not in a release run, so its views are not handed off. It ships
+three revisions:
 
 .. list-table::
    :header-rows: 1

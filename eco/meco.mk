@@ -86,8 +86,8 @@ SIGNOFF_STEPS_meco := meco-views signoff-dmm-meco meco-scan-shift meco-xstate-ga
 # Three sessions: the change and the guides, the detailed route of the touched nets with every
 # other net held, and the copy of their wires into the changed database with a rule check around
 # them. A spare whose pin the router could not reach is avoided in the next attempt, and a rule
-# check's marker on a new wire becomes a keep-out for it, for at most four attempts. The stage
-# fails unless the last attempt leaves no marker of either kind.
+# check's marker on a new wire becomes a keep-out for it, for at most six attempts. The stage fails
+# unless the last attempt leaves no marker of either kind.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow/route_splice.tcl
 	@mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_REPORTS)
 	rm -f $@ $(MECO_RESULTS)/6_0_meco* $(MECO_RESULTS)/meco_avoid.txt
@@ -100,7 +100,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow
 		grep "^MECO" $(MECO_LOGS)/6_0_$$(basename $$1).log; \
 	}; \
 	finished=no; \
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5 6; do \
 		echo "MECO attempt $$attempt"; \
 		session eco/meco; \
 		session flow/route_held; \

@@ -217,11 +217,14 @@ set keepouts [lsort -unique $keepouts]
 puts "$tag drc_tiles $checked markers_on_routed_nets [llength $keepouts]"
 
 # What the next session does at each marker
-# The held net at a marker is released, so that the next session routes it with the touched nets
-# and the router checks every rule between them. With ROUTE_HELD_RELEASE set, any held signal net
-# is released; without it, only one whose wires lie on the layers up to ROUTE_HELD_TOP, so that no
-# upper layer changes. A marker without such a net becomes a keep-out on its layer instead.
+# With ROUTE_HELD_RELEASE set, the held net at a marker is released, so that the next session
+# routes it with the touched nets and the router checks every rule between them; with
+# ROUTE_HELD_RELEASE_BELOW set, only a held net whose wires lie on the layers up to ROUTE_HELD_TOP.
+# A marker without such a net becomes a keep-out on its layer. On r09's base the metal-only change
+# did not converge with its M1 to M4 neighbours released, since each released net's new route met
+# other held corners, so it takes keep-outs alone (run m02).
 set release_any [expr {[info exists ::env(ROUTE_HELD_RELEASE)] && $::env(ROUTE_HELD_RELEASE)}]
+set release_below [expr {[info exists ::env(ROUTE_HELD_RELEASE_BELOW)] && $::env(ROUTE_HELD_RELEASE_BELOW)}]
 set top [expr {[info exists ::env(ROUTE_HELD_TOP)] ? $::env(ROUTE_HELD_TOP) : $::env(MAX_ROUTING_LAYER)}]
 set allowed {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -248,7 +251,7 @@ foreach keepout $keepouts {
           set outside 1
         }
       }
-      if {$release_any || !$outside} {
+      if {$release_any || ($release_below && !$outside)} {
         lappend names $name
       }
     }

@@ -6,7 +6,7 @@ the main figures of the last whole sign-off run of each level, written by the re
 with ``SIGNOFF_FLAGS=--record`` and equal to those of r07 (``dmm``) and e08 (``dmm_eco``). ``dmm_final.png`` is the routed
 layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, ``dmm_clock_r06.png``
 the clock tree of r06 and r07, and ``dmm_route_r08.png`` the routed trial of r08 with spares and
-the clock rule. Slack is at the slow corner (setup) and the fast corner (hold) in
+the clock rule, ``dmm_final_r09.png`` the final layout of r09. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -106,6 +106,16 @@ standard-cell area without macros, taps or fill.
      - 0
      - 0 after six passes (the three together)
      - 7,042 after placement (spares)
+   * - `r09 <r09-base-with-spares.rst>`_
+     - 5d33eb3
+     - the next release's base from an empty folder: spares, clock rule and balance, post-route
+       hold stage at 2 ps; whole sign-off run: SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0 after six passes; the hold stage's held route none
+     - 7,272 final (sign-off, spares included)
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on, each from the final
 database of a base run. Slack here is from the ECO script's log at global route, or from the
@@ -179,6 +189,13 @@ changed against the base (at most 1,077).
      - +0.4 (sign-off)
      - 0
      - 675
+   * - `e09 <e09-io-eco-on-meco-trial.rst>`_
+     - m01's last try, on r08's database
+     - global route, then stopped in detailed routing
+     - +184.5 (global route)
+     - +1.2 (global route)
+     - not routed
+     -
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires

@@ -101,3 +101,52 @@ here on (``HOLD_ROUTE = held``), with the route of every signal net as its fallb
 A first attempt of the stage stopped at the end of its second routing session with an incomplete
 command: ``flow/route_held.tcl`` was being edited while the session read it. The stage was run
 again from the repair.
+
+Results of the stage at 2 ps
+----------------------------
+
+On the base itself, at 12 threads, the stage went as on the copy: one delay cell at the scan input
+of ``u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]``, one router marker in the first
+session (the gated clock net ``u_write_stage.epoch[0].u_tags.entry[30].entry_clk`` over the new
+cell's pin), that net released, and no marker of the router or the rule check in the second. The
+stage took about 10 minutes. Timed again by its four plans::
+
+    HOLD 6_1_fill func fast hold_worst_ps 4.5 below_margin 0 failing 0 setup_worst_ps 323.6
+    HOLD 6_1_fill func slow hold_worst_ps 16.2 below_margin 0 failing 0 setup_worst_ps 11.5
+    HOLD 6_1_fill shift fast hold_worst_ps 4.5 below_margin 0 failing 0 setup_worst_ps 562.6
+    HOLD 6_1_fill shift slow hold_worst_ps 17.2 below_margin 0 failing 0 setup_worst_ps 542.0
+
+The setup ECO found nothing to swap (setup +11.5 ps at SS), and the final report, GDS and views
+followed.
+
+Sign-off
+--------
+
+``signoff run signoff/dmm.toml`` on r09's final database::
+
+    SIGNOFF PASS dmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=========================================  ========================  ========================
+Figure (sign-off unless named)             release 1.1 (r07)         r09
+=========================================  ========================  ========================
+Setup at SS                                +1.9 ps                   +11.5 ps
+Hold at FF / TT / SS                       +1.9 / not listed / +7.0  +4.5 / +11.0 / +17.2 ps
+Clock skew, sign-off's clocks check        not recorded              33.0 ps
+Clock skew over every register,            76.6 / 53.3 ps            29.9 / 37.1 ps
+``make skew``, SS / FF
+Clock slew at register pins, TT            41.7 ps                   40.0 ps
+Static IR drop                             2.12%                     2.12%
+Power at the workload                      98.1 mW                   98.4 mW
+Cells placed (final netlist)               53,858                    54,544, of them 561
+                                                                     spares and 33 ties
+Utilization (``make utilization``)         53.0%                     53.2%
+SLVT share (``make vt-share``)             0.3%                      0.5%
+Scan shift (``make scan-shift``)           8 chains                  8 chains of 573 to 574
+                                                                     flops, SCAN PASS
+Four-state reset                           pass                      pass, RTL and gates
+=========================================  ========================  ========================
+
+Every own check passed: floorplan-check, utilization, xstate-rtl, xstate-gates, scan-shift, skew
+and vt-share. The base's three open margins of release 1.1 are closed on this build: setup from
++1.9 to +11.5 ps, hold at FF from +1.9 to +4.5 ps, and skew from 76.6 to 29.9 ps at SS. The picture
+of the final layout is ``dmm_final_r09.png``.

@@ -134,7 +134,7 @@ What stands at the head of the repository, and what it was run on:
   spare flops in the scan chains on the core clock. They are counted apart from the function's
   cells: 561 spare cells and 33 ties (run r08).
 - The clock rule and balance (specification, Clocking; runs r08 and r09): skew 65.9 ps routed and
-  29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF, by the flow's extraction.
+  29.9 ps after 37 swaps at SS, 49.8 and 37.1 ps at FF.
 - The base's hold stage after detailed routing (specification, Hold after detailed routing), at a
   margin of its own, 2 ps in plans that time hold as sign-off does. Its delay cells' nets are
   routed with every other net held, as the metal-only change's are, and release 1.1's route of
@@ -152,9 +152,28 @@ What stands at the head of the repository, and what it was run on:
   and tie is dont_touch, which repair and buffering respect, and because its legalization locks
   every cell but the new ones.
 
-Not done yet: the sign-off of the new base (run r09 is its build), `dmm_meco` on that base, the
-I/O ECO on `dmm_meco`, and the release run. Release 1.1 stays buildable at 1ffab6a, and the figures
-above the release sections are those of that commit.
+The new base, built from an empty build folder as run r09 (not the release run), signs off:
+
+| Figure | Specification | `dmm`, release 1.1 (r07) | `dmm`, run r09 (flow of 5d33eb3) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29 passed) |
+| Setup at SS | WNS >= 0 | +1.9 ps | +11.5 ps |
+| Hold at FF, SS | no violation | +1.9, +7.0 ps | +4.5, +17.2 ps |
+| Clock skew over every register, SS / FF (`make skew`) | at most 80 ps | 76.6 / 53.3 ps | 29.9 / 37.1 ps |
+| Clock slew at register pins, TT | at most 60 ps | 41.7 ps | 40.0 ps |
+| Static IR drop | 3% per rail | 2.12% | 2.12% |
+| Power at the workload | | 98.1 mW | 98.4 mW (estimate) |
+| Cells in the final netlist | about 48,000 | 53,858 | 54,544: 53,950 of the function, 561 spares, 33 ties |
+| Utilization (`make utilization`) | 50% at the start | 53.0% final | 53.2% final |
+| SLVT share (`make vt-share`) | at most 25% | 0.3% | 0.5% |
+| Scan shift (`make scan-shift`) | every chain | 8 chains | 8 chains of 573 to 574 flops |
+| Four-state reset | no unknown control output | none | none, RTL and gates |
+| Equivalence to the frozen RTL | equivalent | pass | pass (sign-off) |
+
+Every own check passed on r09 as well, and its layout is `runs/dmm_final_r09.png`. Not done yet:
+`dmm_meco` on that base and its sign-off, the I/O ECO on `dmm_meco` (run e09 went through its
+global route on the trial and was stopped), and the release run. Release 1.1 stays buildable at
+1ffab6a, and the figures above the release sections are those of that commit.
 
 ## Building and testing
 
