@@ -13,7 +13,8 @@ spare plan and the plan of the metal-only change of ``dmm_meco``, made before it
 written, on the spare trial of run r08. Rows N13 to N17 are what the script's trial (run m01)
 found, and rows B1 to B3 the base margins that release 1.1 left open. Each fix now stands in the interface document or the
 specification, or for rows F1 to F5 in the ECO's flow and the integration notes. Rows N1 to N12
-are covered by checks of runs still to be made, which is said in each.
+were first covered by checks of runs still to be made; each now names the run that covered it,
+or says what is still to be run.
 The last column names the testbench case or the run that covers it.
 
 .. list-table::
@@ -343,7 +344,9 @@ The last column names the testbench case or the run that covers it.
      - The next base revision, with spares, is signed off first and ``dmm_meco`` starts from its
        final database. In release 1.2 ``dmm_eco`` starts from ``dmm_meco``'s final database and
        its [frozen] table names that.
-     - Frozen check of ``dmm_meco`` (no cell added, moved or resized), not yet run.
+     - Run m02: ``dmm_meco`` starts from r09's final database; sign-off frozen 15 of 15, 0 cells
+       added, removed, resized or moved. ``dmm_eco``'s start is set to ``dmm_meco``'s, not yet
+       run to sign-off.
    * - N2
      - The 131.5 um branch from the QN of ``config_valid_s0`` to the AOI21 breaks the 320 ps slew
        limit at SS without a buffer: 392.5 ps at the AOI21's A2 and about 366 ps at the QN and at
@@ -352,8 +355,8 @@ The last column names the testbench case or the run that covers it.
      - High
      - A spare BUFx2 of the group nearest the register's QN (5.1 um away on the trial) is part of
        the change. A2's slew is then 195 ps, setup slack 735.8 ps at SS.
-     - Specification, Held overrun flag in revision dmm_meco. Sign-off electrical and slack on
-       ``dmm_meco``, not yet run.
+     - Specification, Held overrun flag in revision dmm_meco. Run m02: sign-off electrical and
+       slack pass, with two repeaters (row N17).
    * - N3
      - The first plan added a spare NOR2 with a new reset tap and left the old NOR2 with an
        unloaded output.
@@ -369,7 +372,8 @@ The last column names the testbench case or the run that covers it.
      - Only the touched nets are routed again, through the centre gap on M3 and M4 where no
        macro stands. [frozen] lists the layers that stay, M6 to M9 and their vias, and M5 if the
        router keeps that net's M5 wire.
-     - Frozen check of ``dmm_meco`` with ``layers``, not yet run.
+     - Run m02: frozen with ``layers`` V4 to M9 passed; the change uses M1 to M4 and VIA12 to
+       VIA34 only.
    * - N5
      - The base's final database already holds the clock balance swaps, the setup swaps and the
        fill. A finish step run again in the ECO could change a cell and break the base layers or
@@ -377,7 +381,7 @@ The last column names the testbench case or the run that covers it.
      - Medium
      - The ECO starts from the final database as it is and runs no repair, clock balance, hold
        stage or fill.
-     - Frozen check of ``dmm_meco``, not yet run.
+     - Run m02: frozen passed (base layers and clock tree unchanged), no setup swap.
    * - N6
      - The requirements keep the I/O ECO equivalent to the frozen RTL, while the revision for
        release 1.2 gives ``dmm_eco`` the held flag too.
@@ -385,20 +389,23 @@ The last column names the testbench case or the run that covers it.
      - In release 1.2 ``dmm_eco`` is built on ``dmm_meco`` and is equivalent to the patched RTL,
        which differs from the frozen RTL only in ``stat_overrun``. This is a departure that the
        README and the integration notes state with release 1.2.
-     - Equivalence of ``dmm_eco`` with the patched RTL's synthesis, not yet run.
+     - Equivalence of ``dmm_eco`` with the patched RTL's synthesis, not yet run (the I/O ECO on
+       ``dmm_meco`` has not reached sign-off; run e09 stopped in detailed routing).
    * - N7
      - Hold on the new nets. The shortest new path (QN of ``overrun_s3``, INV, AOI21, NOR2, D) has
        116.4 ps at SS and 54.2 ps at FF, against 56.8 and 23.9 ps today, and the flag's own loop
        116.2 ps at SS. The two registers' clocks differ by 3.5 ps (SS) and 1.6 ps (FF).
      - Low
      - None needed.
-     - Sign-off slack on ``dmm_meco``, not yet run.
+     - Run m02: sign-off slack passed in both modes at SS, TT and FF (setup +11.5 ps at SS, hold
+       +4.7 ps at FF).
    * - N8
      - With the buffer, the ``stat_overrun`` port's slack falls from 508.0 to 473.4 ps and the
        address map's clock gate enable from 605.3 to 597.9 ps.
      - Low
      - None needed.
-     - Sign-off slack on ``dmm_meco``, not yet run.
+     - Run m02: sign-off slack passed in both modes at SS, TT and FF (setup +11.5 ps at SS, hold
+       +4.7 ps at FF).
    * - N9
      - The specification gave two cell sets for the change and placed the register and the wire
        roughly (x = 123 um, 150 um; 124.2 um and about 131 um on the trial).
@@ -410,19 +417,21 @@ The last column names the testbench case or the run that covers it.
      - Low
      - A synthesis rule for the patched copy that keeps the flops' names, and a read of the
        equivalence check's points.txt.
-     - Equivalence of ``dmm_meco``, not yet run.
+     - Run m02: ``make meco-synth`` synthesizes the patched copy with the base's settings (the
+       flops keep their names), and sign-off equivalence passed against it.
    * - N11
      - Scan. The flag register keeps its SI and SE, no spare flop is used, and the chains keep
        574 flops. The 66 unused spare flops always capture 0.
      - Low
      - The chain list stays as it is. The spare flops' faults count as tied in any fault figure.
-     - Scan shift check on ``dmm_meco``'s netlist, not yet run.
+     - Run m02: ``make meco-scan-shift``, 8 chains shift.
    * - N12
      - The checks of ``dmm_meco`` in make did not include the four-state and scan shift checks.
      - Low
-     - Four-state and scan shift on the patched RTL and on ``dmm_meco``'s final netlist join its
-       steps of ``make signoff``.
-     - Not yet written.
+     - Four-state and scan shift on ``dmm_meco``'s final netlist join its steps of ``make
+       signoff``, with its skew, utilization and SLVT checks.
+     - Run m02: all five passed (``make meco-scan-shift meco-xstate-gates meco-skew
+       meco-utilization meco-vt-share``).
 
    * - N13
      - Run on the routed database with only the touched nets unrouted, the detailed router took

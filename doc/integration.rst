@@ -313,8 +313,9 @@ Release 1.2, in progress
 
 Release 1.2 is not made yet; this section says what it changes, so that the chip can plan for
 it. The new base has been built and signed off once (run r09: setup +11.5 ps at SS, hold +4.5 ps
-at FF, skew 29.9 ps at SS), but not in a release run, so its views are not handed off. It ships
-three revisions:
+at FF, skew 29.9 ps at SS), and ``dmm_meco`` made on it (run m02, every sign-off check passed but
+the record of the level's first run), but not in a release run, so their views are not handed
+off, and the I/O ECO on ``dmm_meco`` has not been run to the end. It ships three revisions:
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +331,10 @@ three revisions:
        and wire may differ. The 66 spare flops are in the scan chains, which grow from 565 or
        566 to 573 or 574 flops each (run r08).
    * - ``dmm_meco``
-     - ``stat_overrun`` holds (below). Made of three spare cells and metal only: every cell,
-       fill and tap keeps its place and master, and only M1 to M4 and the vias V1 to V3 change
-       (run m01, on the trial database). Pins, outline, clock tree and every other output are
-       those of ``dmm``.
+     - ``stat_overrun`` holds (below). Made of three spare cells (an OA21x2 and two BUFx2
+       repeaters) and metal only: every cell, fill and tap keeps its place and master, and only
+       M1 to M4 and the vias V1 to V3 change (run m02). Pins, outline, clock tree and every other
+       output are those of ``dmm``.
    * - ``dmm_eco``
      - The responses on the east third, as in release 1.1, and the held ``stat_overrun`` of
        ``dmm_meco``, on whose final database it is built. Its unused spares stay in place and

@@ -504,7 +504,9 @@ frozen check then found the QN net's VIA45 and VIA56 gone. The ``oa21`` mapping 
 routed seven nets on M1 to M4 and passed the frozen check, but sign-off found 393 ps of slew at
 the OA21's input and 7 corner spacing markers. With two repeaters (``spare_24_buf_0`` and
 ``spare_23_buf_0``) and the rule check, its three attempts left 8, 1 and 0 markers, and the nine
-touched nets lie on M1 to M4 and the vias VIA12, VIA23 and VIA34 only.
+touched nets lie on M1 to M4 and the vias VIA12, VIA23 and VIA34 only. On the signed-off base of
+run r09 (run m02) the same spares were taken, the change converged in two attempts with keep-outs,
+and its sign-off passed every check but the record of a first run of the level.
 
 Hold after detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,11 +2,13 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run of each level, written by the release run of 1.1
-with ``SIGNOFF_FLAGS=--record`` and equal to those of r07 (``dmm``) and e08 (``dmm_eco``). ``dmm_final.png`` is the routed
+the main figures of the last whole sign-off run of each level: for ``dmm`` and ``dmm_eco`` those
+that the release run of 1.1 wrote with ``SIGNOFF_FLAGS=--record``, equal to those of r07 and e08,
+and for ``dmm_meco`` those of run m02's sign-off with ``--record``. ``dmm_final.png`` is the routed
 layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, ``dmm_clock_r06.png``
 the clock tree of r06 and r07, and ``dmm_route_r08.png`` the routed trial of r08 with spares and
-the clock rule, ``dmm_final_r09.png`` the final layout of r09. Slack is at the slow corner (setup) and the fast corner (hold) in
+the clock rule, ``dmm_final_r09.png`` the final layout of r09 and ``dmm_meco_change_m02.png`` the cells and wires
+of m02's metal-only change on it. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -218,6 +220,13 @@ in each attempt.
      - 7 to 9
      - M1 to M4, VIA12 to VIA34 (``oa21``)
      - 8, 1, 0 (``oa21``, two repeaters)
+   * - `m02 <m02-metal-only-on-r09.rst>`_
+     - r09
+     - the change on the signed-off base: released neighbours did not converge in four attempts;
+       keep-outs alone converged in two
+     - 9
+     - M1 to M4, VIA12 to VIA34
+     - 6, 0
 
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
 <release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from

@@ -31,3 +31,19 @@ dmm_eco,setup_slack_ns,0.000443
 dmm_eco,synth_cells,48034
 dmm_eco,timed_endpoints,21532
 dmm_eco,wire_length_um,779311
+dmm_meco,bench_drain_clocks,178
+dmm_meco,bench_reads_per_clock,2
+dmm_meco,bench_writes_per_clock,1
+dmm_meco,cell_area_um2,7271.91
+dmm_meco,core_area_um2,27601.7
+dmm_meco,die_area_um2,29561.2
+dmm_meco,excepted_endpoints,4
+dmm_meco,exceptions,6
+dmm_meco,hold_slack_ns,0.004704
+dmm_meco,max_delays_ns,0.588
+dmm_meco,period_ns,1.176
+dmm_meco,power_mw,98.3684
+dmm_meco,setup_slack_ns,0.011461
+dmm_meco,synth_cells,48308
+dmm_meco,timed_endpoints,21666
+dmm_meco,wire_length_um,754398

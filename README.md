@@ -99,7 +99,7 @@ Release 1.1 is commit 1ffab6a, with both revisions. `make signoff SIGNOFF_FLAGS=
 clean clone at that commit, with `build/` a link to an empty folder, built the base to GDS, the
 ECO with its hold stage on it and the views of both, and ran `signoff run` on each level and every
 own check in 266 minutes, against 5 hours allowed: 19 passed, 0 failed, SIGNOFF PASS for `dmm`
-(27 passed) and for `dmm_eco` (28 passed). `runs/signoff.csv` is the file that run recorded, and
+(27 passed) and for `dmm_eco` (28 passed). The `dmm` and `dmm_eco` rows of `runs/signoff.csv` are those that run recorded, and
 `signoff/pending` is empty. The stage times are in `runs/release-1.1.rst`: synthesis 4.6 min,
 floorplan 2.8, placement 12.0, clock tree 10.6, global route 11.4, detailed route 53.3, finish
 10.2, ECO 134.3 (I/O ECO script 66.2, hold stage 58.5, finish 9.6), and views, sign-off and own
@@ -170,10 +170,40 @@ The new base, built from an empty build folder as run r09 (not the release run),
 | Four-state reset | no unknown control output | none | none, RTL and gates |
 | Equivalence to the frozen RTL | equivalent | pass | pass (sign-off) |
 
-Every own check passed on r09 as well, and its layout is `runs/dmm_final_r09.png`. Not done yet:
-`dmm_meco` on that base and its sign-off, the I/O ECO on `dmm_meco` (run e09 went through its
-global route on the trial and was stopped), and the release run. Release 1.1 stays buildable at
-1ffab6a, and the figures above the release sections are those of that commit.
+Every own check passed on r09 as well, and its layout is `runs/dmm_final_r09.png`.
+
+`dmm_meco` was then made on r09's final database by `make meco` (run m02, script of 0a1e65c): the
+`oa21` mapping, with OA21x2 `spare_3_oa21_0` and BUFx2 repeaters `spare_24_buf_0` and
+`spare_23_buf_0`, 3 of the 561 spares, and the NOR2 `_86017_` that already drove the flag's D.
+Nine nets were routed again, all on M1 to M4, in two attempts, so the masks that change are M1 to
+M4 and the via masks V1 to V3 (VIA12, VIA23, VIA34); the base layers and M5 to M9 with V4 to V8
+are those of r09, which sign-off's frozen check with those layers confirms. Its change:
+
+![dmm_meco change](runs/dmm_meco_change_m02.png)
+
+`signoff run signoff/dmm_meco.toml` on m02's database passed 29 checks and failed one: the record
+check, because `runs/signoff.csv` had no row for the new level yet. Against the patched RTL's
+synthesis it is equivalent, the patched copy's bench passes on it (15 of 15 runs), and [frozen]
+reads 0 cells added, removed, resized or moved and 9 nets routed again, with the base layers,
+clock tree, pins, pin order, outline and M5 to M9 unchanged.
+
+| Figure | Specification | `dmm_meco`, run m02 |
+|---|---|---|
+| Setup at SS | WNS >= 0 | +11.5 ps (sign-off) |
+| Hold at FF, SS | no violation | +4.7, +17.3 ps (sign-off) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass (sign-off electrical) |
+| Clock skew over every register, SS / FF (`make meco-skew`) | at most 80 ps | 29.9 / 37.1 ps |
+| Static IR drop, power | 3% per rail | 2.12%, 98.4 mW |
+| DRC, LVS | clean | both pass (sign-off) |
+| Scan shift, four-state reset, utilization, SLVT | as for `dmm` | 8 chains shift, no unknown control output, 53.2%, 0.5% |
+
+A second run of it with `--record` wrote the level's 16 figures to `runs/signoff.csv` and ended
+in SIGNOFF PASS dmm_meco (29 passed; N/A antenna, rebuilt, levels, faults, and record, which
+that run writes and does not compare).
+
+Not done yet: the I/O ECO on `dmm_meco` (run e09 went through its global route on the trial and
+was stopped), and the release run. Release 1.1 stays buildable at 1ffab6a, and the figures above
+the release sections are those of that commit.
 
 ## Building and testing
 
