@@ -148,9 +148,11 @@ What stands at the head of the repository, and what it was run on:
   and the sign-off frozen check with those layers passed on the trial.
 - `dmm_eco` is built on `dmm_meco` (`ECO_BASE`), its 2% is counted against `dmm_meco`'s instances,
   and `make eco-count` also checks that every spare keeps its place and master and that the
-  unused ones stay tied with open outputs. The I/O ECO leaves them so because every logic spare
-  and tie is dont_touch, which repair and buffering respect, and because its legalization locks
-  every cell but the new ones.
+  unused ones stay tied with open outputs. The I/O ECO is meant to leave them so because every
+  logic spare and tie is dont_touch, which repair and buffering respect, and because its
+  legalization locks every cell but the new ones. The check failed as it should on the bad input
+  of `make eco-count-selftest`, which now also takes one unused spare into use (its scripts run by
+  hand on r08's database), and has not yet run on an I/O ECO of `dmm_meco`.
 
 The new base, built from an empty build folder as run r09 (not the release run), signs off:
 
@@ -202,7 +204,8 @@ in SIGNOFF PASS dmm_meco (29 passed; N/A antenna, rebuilt, levels, faults, and r
 that run writes and does not compare).
 
 Not done yet: the I/O ECO on `dmm_meco` (run e09 went through its global route on the trial and
-was stopped), and the release run. Release 1.1 stays buildable at 1ffab6a, and the figures above
+was stopped), and the release run. From the stage times of r09, m02 and e08 the release run of
+three levels should take about 4.6 to 4.9 hours on a quiet machine, against the 5 hours allowed. Release 1.1 stays buildable at 1ffab6a, and the figures above
 the release sections are those of that commit.
 
 ## Building and testing
