@@ -6,12 +6,17 @@ strip of aspect ratio 5:1 with the cluster on its north edge and the operand net
 edge. The outline is fixed at RTL freeze: the die is 380.16 x 77.76 um (29,561 um2) with a core
 of 375.84 x 73.44 um (run r04), and the LEF gives it.
 
-Two revisions ship. The base revision ``dmm`` has the read responses on the west third of the
-south edge. The ECO revision ``dmm_eco`` moves them to the east third, where the relocated port of
-the operand network lands, and is timed to tighter port budgets. The clock tree, the macros, the
-outline, the read latency and every other pin are the same in both, and ``dmm_eco`` is equivalent
-to the frozen RTL. Its cells and signal wires differ on every layer up to M7, though (see
-`Masks of the ECO revision`_). Which one is used depends on the operand network's floorplan.
+Three revisions ship in release 1.2. The base revision ``dmm`` has the read responses on the
+west third of the south edge. The metal-only revision ``dmm_meco`` is the base with the held
+``stat_overrun`` (see `Release 1.2`_), made of spare cells and metal only: only M1 to M4 and the
+vias V1 to V3 differ from ``dmm``. The ECO revision ``dmm_eco`` is built on ``dmm_meco``: it moves
+the responses to the east third, where the relocated port of the operand network lands, is timed
+to tighter port budgets and keeps the held flag. The clock tree, the macros, the outline, the
+read latency and every other pin are the same in all three. ``dmm`` is equivalent to the frozen
+RTL, and ``dmm_meco`` and ``dmm_eco`` to its patched copy, which differs in ``stat_overrun``
+alone. The cells and signal wires of ``dmm_eco`` differ from ``dmm_meco``'s on every layer up to
+M7 (see `Masks of the revisions`_). Which one is used depends on the operand network's
+floorplan and on whether the chip wants the held flag.
 
 Pins
 ----
@@ -28,10 +33,10 @@ Pins
      - Centred
    * - South
      - ``resp0_valid``, ``resp0_data[63:0]``, ``resp1_valid``, ``resp1_data[63:0]`` (130 outputs)
-     - West third in ``dmm``, east third in ``dmm_eco``
+     - West third in ``dmm`` and ``dmm_meco``, east third in ``dmm_eco``
    * - South
      - ``stat_*`` (7 outputs)
-     - West third in both revisions
+     - West third in every revision
    * - West
      - ``clk``
      - About 15 um above the south-west corner
@@ -45,9 +50,10 @@ route on M1 to M7, and M8 and M9 carry the power grid.
 Boundary of the ECO revision
 ----------------------------
 
-``dmm_eco`` is made from the final database of ``dmm`` by a script, not by a new run of the flow,
-so everything that the chip sees at the boundary is the same except the 130 response pins and the
-two port budgets. The response pins keep their layer (M5), their size, their pitch of 0.384 um and
+``dmm_eco`` is made from the final database of ``dmm_meco`` by a script, not by a new run of the
+flow, so everything that the chip sees at the boundary is the same as in ``dmm`` and ``dmm_meco``
+except the 130 response pins and the two port budgets (and ``stat_overrun``'s behaviour, which
+``dmm_meco`` brings). The response pins keep their layer (M5), their size, their pitch of 0.384 um and
 their order. Only the bus moves along the south edge, by whole pitches, so each pin stays on the
 track it had.
 
@@ -56,7 +62,7 @@ track it had.
    :widths: 30 35 35
 
    * - Item
-     - ``dmm``
+     - ``dmm`` and ``dmm_meco``
      - ``dmm_eco``
    * - Response pins, west to east
      - x = 73.212 to 122.748 um
@@ -71,7 +77,7 @@ track it had.
      - 470 ps
      - 650 ps
 
-The pin order of the bus is the same in both revisions, from west to east:
+The pin order of the bus is the same in every revision, from west to east:
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +104,35 @@ west third in ``dmm``. The response registers, the clock tree, the macros, the o
 other pin do not move, and the read latency stays at 5 clocks. Each response net gets its driver
 next to its register, strong repeaters about every 80 um and its port buffer under the new pin,
 and runs east at its register's height before it turns down to the pin. The exact positions of
-each revision are in its pin table and its LEF (``make views`` and ``make views-eco``).
+each revision are in its pin table and its LEF (``make views``, ``make views-meco`` and
+``make views-eco``).
 
-Masks of the ECO revision
--------------------------
+Masks of the revisions
+----------------------
+
+``dmm_meco`` is a metal fix of ``dmm``: no cell is added, removed, resized or moved, and only M1
+to M4 and V1 to V3 change. Its nine new nets join three spare cells (an OA21x2 and two BUFx2
+repeaters) and the NOR2 that drives the flag's register, and their wires lie on M1 to M4 with
+VIA12 to VIA34 only (release run of 1.2, = run m02). Sign-off's frozen check on ``dmm``'s final
+database finds the base layers, the clock tree, the pins and their order, the outline and every
+layer from V4 to M9 unchanged.
 
 Although the boundary changes only at the response pins, ``dmm_eco`` is a full-mask revision of
-``dmm`` and not a metal fix. The ECO changes cells in the base layers and routes every signal net
-again, so every layer from the base layers to M7 differs from ``dmm``. The figures below are from
-``make eco-count`` in run e08 and in the release run of 1.1, which gave the same.
+``dmm`` and of ``dmm_meco``, not a metal fix. The ECO changes cells in the base layers and routes
+every signal net again, so every layer from the base layers to M7 differs. The figures below
+are from ``make eco-count`` against ``dmm_meco``'s final database in the release run of 1.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Layers
-     - ``dmm_eco`` against ``dmm``
+     - ``dmm_eco`` against ``dmm_meco``
    * - Base layers
-     - 387 cells added (51 of them the hold stage's delay cells), 279 resized and 270 moved. Fill is removed and placed again over the
-       whole die.
+     - 358 cells added, 299 resized and 267 moved, none removed: 663 instances of the 1,091 that
+       2% of ``dmm_meco``'s 54,558 allows. The 561 spare cells keep their places and masters;
+       the three that ``dmm_meco`` uses stay in use, and the 492 unused logic spares stay tied
+       with open outputs. Fill is removed and placed again over the whole die.
    * - M1
      - The pins of the added, resized and moved cells, and the vias by which every signal net
        reaches its cell pins
@@ -127,18 +143,17 @@ again, so every layer from the base layers to M7 differs from ``dmm``. The figur
      - Unchanged. The power grid is the same as in ``dmm`` on every layer
 
 The clock tree's cells and their placement, the 14 macros, the outline and every pin other than
-the 130 response pins are unchanged (sign-off frozen check and ``make eco-count``). The clock nets
-were not routed again, but the detailed router made short detours on eight of the 1,001 clock
-nets, 1.3 um of wire in all against 12,683 um of clock wire (a comparison of the clock nets in the
-final DEFs of r07 and e07).
+the 130 response pins are unchanged (sign-off frozen check and ``make eco-count``). The script
+keeps the clock nets' wires, but in release 1.2 the detailed router stopped at a clock gate's pin
+without an access point, and the clock net ``clock_sub_tap_3_clk`` was then routed again; in
+release 1.1 the router made short detours on eight of the 1,001 clock nets (a comparison of the
+final DEFs of r07 and e07). The skew over every register is 39.9 ps at SS in ``dmm_eco``,
+against 29.9 ps in ``dmm`` and ``dmm_meco``.
 
-No signal path of ``dmm_eco`` keeps the wires of ``dmm``, so none keeps its timing either. Every
-signal path was timed and signed off again on the ECO's own extraction. In run e07 setup was met
-at SS and hold missed at one of 10,620 endpoints. The hold stage that follows the ECO's route
-(run e08) adds 51 delay cells, one or two at each of 50 endpoints, and routes every signal net
-again in its guides, because the detailed router could not route the changed nets alone on the
-routed database without markers. With it, the ECO changes 675 instances against the base
-(387 added, 279 resized, 270 moved), of 1,077 allowed.
+No signal path of ``dmm_eco`` keeps the wires of ``dmm_meco``, so none keeps its timing either.
+Every signal path was timed and signed off again on the ECO's own extraction. Its hold stage,
+after the detailed route, found no endpoint below its 2 ps margin in release 1.2, and its setup
+plan swapped two cells to SLVT, which took setup at SS from -1.5 to +1.8 ps.
 
 Port timing
 -----------
@@ -154,7 +169,7 @@ outputs to drive 10 fF.
 
    * - Ports
      - Mode
-     - ``dmm`` (ps)
+     - ``dmm``, ``dmm_meco`` (ps)
      - ``dmm_eco`` (ps)
    * - Step bus inputs
      - func
@@ -175,90 +190,100 @@ outputs to drive 10 fF.
 
 ``clk`` runs at 850 MHz (``core_clk``) in operation and at 100 MHz (``scan_clk``) in scan shift.
 ``rst_n`` is asynchronous and is synchronized inside the block, and ``scan_en`` is static in
-operation. The clock tree is the same in both revisions (see `Masks of the ECO revision`_).
+operation. The clock tree's cells are the same in every revision (see `Masks of the revisions`_).
 
 Measured at the boundary
 ------------------------
 
 Clock figures are the mean arrival over every register and the spread of arrivals over every
-register (``make skew`` and ``make eco-skew``, extracted parasitics). Port slack is the worst over
-the group against the revision's own budgets.
+register (``make skew``, ``make meco-skew`` and ``make eco-skew``, extracted parasitics). Port
+slack is the worst over the group against the revision's own budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - ``dmm`` (release 1.1, = r07)
-     - ``dmm_eco`` (release 1.1, = e08)
+     - ``dmm`` (release 1.2, = r09)
+     - ``dmm_meco`` (release 1.2, = m02)
+     - ``dmm_eco`` (release 1.2)
    * - Insertion delay, SS / FF (ps)
-     - 449.4 / 288.0
-     - 460.0 / 296.1
+     - 406.4 / 263.7
+     - 406.4 / 263.7
+     - 408.1 / 265.1
    * - Skew over every register, SS / FF (ps)
-     - 76.6 / 53.3
-     - 71.7 / 49.8
+     - 29.9 / 37.1
+     - 29.9 / 37.1
+     - 39.9 / 37.4
    * - Response output setup slack at SS (ps)
      - met (sign-off)
-     - +168.3
+     - met (sign-off)
+     - +171.3
    * - Response output hold slack at FF (ps)
      - met (sign-off)
-     - +103.4
+     - met (sign-off)
+     - +102.4
    * - Step bus input setup slack at SS (ps)
      - met (sign-off)
-     - +147.9
+     - met (sign-off)
+     - +186.7
    * - Status output setup slack at SS (ps)
      - met (sign-off)
-     - +386.6
+     - met (sign-off)
+     - +383.0
+   * - Worst setup slack at SS (ps)
+     - +11.5 (sign-off)
+     - +11.5 (sign-off)
+     - +1.8 (sign-off)
    * - Worst hold slack, SS / FF (ps)
-     - +7.0 / +1.9 (sign-off)
-     - +26.1 / +8.2 (sign-off)
+     - +17.2 / +4.5 (sign-off)
+     - +17.3 / +4.7 (sign-off)
+     - +17.0 / +2.3 (sign-off)
    * - Power at the workload, TT (mW, estimate)
-     - 98.1 (sign-off, see `Power`_)
-     - 99.0 (sign-off)
+     - 98.4 (sign-off, see `Power`_)
+     - 98.4 (sign-off)
+     - 99.3 (sign-off)
    * - Static IR drop, worst rail
      - 2.12%
      - 2.12%
+     - 2.12%
 
-Both columns are the release run of 1.1 (commit 1ffab6a), whose final netlists equal those of
-runs r07 and e08. In release 1.0 the ECO's column was run e07, with hold at -10.0 ps at SS and
--6.1 ps at FF at one endpoint, the responses at +169.0 ps and skew 72.5 ps at SS.
+Every column is the release run of 1.2 (commit a940326); the final netlists of ``dmm`` and
+``dmm_meco`` in it equal those of runs r09 and m02. The ECO's port figures come from its final
+report. In release 1.1 the same figures were, for ``dmm`` (r07) and ``dmm_eco`` (e08): insertion
+delay 449.4 and 460.0 ps at SS, skew 76.6 and 71.7 ps at SS, responses +168.3 ps, step bus
++147.9 ps, worst hold +1.9 and +8.2 ps at FF, 98.1 and 99.0 mW.
 
 Open items
 ----------
 
-The items below were open at release 1.0. The third column gives their state in release 1.1,
+The items below were open at release 1.1. The third column gives their state in release 1.2,
 from its release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 24 38 38
 
    * - Item
-     - Release 1.0
      - Release 1.1
-   * - Hold at ``scan_in[2]`` in ``dmm_eco``
-     - Open. The path into the scan input of a tag flop misses by 10.0 ps at SS, 5.8 ps at TT and
-       6.1 ps at FF in both modes (run e07). In operation ``scan_en`` is 0 and the scan input is
-       not selected, but in scan shift the first flop of chain 2 can take the new bit. With the
-       views of 1.0 the chip must give ``scan_in[2]`` at least 10.0 ps of delay outside the
-       block, where the budget's minimum is 0 ps.
-     - Closed by the ECO's hold stage. Worst hold +26.1 ps at SS, +16.8 ps at TT and +8.2 ps at
-       FF in both modes, ``scan_in[2]`` +39.1 ps at SS and +18.4 ps at FF
-   * - Sign-off of ``dmm_eco``
-     - SIGNOFF OPEN, with the hold miss as its one pending row
-     - SIGNOFF PASS, with no pending row. Setup is down to +0.4 ps at SS (+2.6 ps in e07),
-       since the hold stage routes every signal net again
-   * - Scan shift, four-state reset, utilization and SLVT share of ``dmm_eco``
-     - Checked on the base only. The ECO's SLVT share (0.4%) is the flow's count.
-     - Checked on the ECO's final netlist and database in ``make signoff``. All pass: 8 chains
-       shift, no unknown control output, 53.3% utilization, 0.4% SLVT
+     - Release 1.2
    * - Margins of ``dmm``
      - Setup +1.9 ps at SS, hold +1.9 ps at FF, skew 76.6 ps of 80 ps at SS, clock nets on the
        default routing rule (run r07)
-     - Unchanged, since the base does not change. They are left to the next revision of the base
+     - Closed: setup +11.5 ps, hold +4.5 ps at FF, skew 29.9 ps at SS; the trunk and spine on a
+       double-spacing rule
+   * - Setup and hold margins of ``dmm_eco``
+     - Setup +0.4 ps at SS, since the hold stage routed every signal net again
+     - Setup +1.8 ps at SS after two SLVT swaps, hold +2.3 ps at FF
+   * - The I/O ECO's detailed route
+     - 0 markers after six passes
+     - The router stopped once at a pin without an access point, and its retry reported 3,049
+       markers; sign-off's routing, DRC and LVS checks pass on the GDS, and the router's rule
+       engine run alone over the whole die finds no short and 398 markers of the five kinds
+       that it finds on the base too (286 there)
    * - SRAM models
      - Typical views only, so every timing and power figure through the macros is an estimate,
-       and so are the Liberty models of both revisions
+       and so are the Liberty models of every revision
      - Unchanged
    * - Mode ``shift`` timing models
      - Written with ``scan_en`` free (see `Hand-off views`_)
@@ -308,39 +333,71 @@ its views are those of 1.0. The views of the two revisions change as follows.
      - Unchanged
      - Unchanged
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not made yet; this section says what it changes, so that the chip can plan for
-it. The new base has been built and signed off once (run r09: setup +11.5 ps at SS, hold +4.5 ps
-at FF, skew 29.9 ps at SS), and ``dmm_meco`` made on it (run m02, every sign-off check passed but
-the record of the level's first run), but not in a release run, so their views are not handed
-off, and the I/O ECO on ``dmm_meco`` has not been run to the end. It ships three revisions:
+Release 1.2 is commit a940326. One ``make signoff`` from an empty build folder built the three
+revisions and ended in SIGNOFF PASS for each, with every own check passing (README, section
+Release 1.2). It ships three revisions:
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Level
-     - What it changes against ``dmm``
+     - What it changes against ``dmm`` of release 1.1
    * - ``dmm``
      - The base itself, rebuilt from the frozen RTL: 561 spare cells and 33 ties in 33 groups
        (specification, Spare cells), the clock trunk and spine on a double-spacing rule, a
-       balance of the routed clock tree by LVT to SLVT swaps, and a hold stage after detailed
-       routing. The pins, the outline and the function are those of release 1.1; every cell
-       and wire may differ. The 66 spare flops are in the scan chains, which grow from 565 or
-       566 to 573 or 574 flops each (run r08).
+       balance of the routed clock tree by 37 LVT to SLVT swaps, and a hold stage after detailed
+       routing, which added one delay cell. The pins, the outline and the function are those of
+       release 1.1; every cell and wire may differ. The 66 spare flops are in the scan chains,
+       which grow from 565 or 566 to 573 or 574 flops each.
    * - ``dmm_meco``
      - ``stat_overrun`` holds (below). Made of three spare cells (an OA21x2 and two BUFx2
        repeaters) and metal only: every cell, fill and tap keeps its place and master, and only
-       M1 to M4 and the vias V1 to V3 change (run m02). Pins, outline, clock tree and every other
-       output are those of ``dmm``.
+       M1 to M4 and the vias V1 to V3 change against ``dmm`` of release 1.2. Pins, outline,
+       clock tree and every other output are those of ``dmm``.
    * - ``dmm_eco``
      - The responses on the east third, as in release 1.1, and the held ``stat_overrun`` of
        ``dmm_meco``, on whose final database it is built. Its unused spares stay in place and
        tied. It is equivalent to the patched RTL of ``dmm_meco``, not to the frozen RTL, which
        departs from the requirements' statement that the I/O ECO keeps the frozen function:
        the one difference is ``stat_overrun``.
+
+Every view of every revision changes against release 1.1, since the base is rebuilt. Within
+release 1.2 the views differ as follows (``make views``, ``make views-meco`` and ``make
+views-eco``, each under ``build/views/LEVEL``, the cell named ``dmm`` in each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - View
+     - ``dmm_meco`` against ``dmm``
+     - ``dmm_eco`` against ``dmm_meco``
+   * - ``dmm.gds``
+     - M1 to M4 and V1 to V3 change; the base layers and V4 to M9 do not
+     - Changes on every layer from the base layers to M7
+   * - ``dmm.v``
+     - Changes: three spare cells connected, and one input of the NOR2 that drives the flag's
+       register on a new net
+     - Changes: 358 cells added, 299 resized
+   * - ``dmm_slow.spef`` and the like
+     - Changes on the nine new nets, extracted again
+     - Changes, extracted again
+   * - ``dmm_func_slow.lib`` and the like
+     - Written again from the new extraction
+     - Timed again on the new parasitics
+   * - ``dmm_func.sdc``, ``dmm_shift.sdc``
+     - Same constraints
+     - The ECO's port budgets; the reference register is chosen again from the new extraction
+   * - ``dmm.lef``, ``dmm_pins.txt``
+     - Unchanged
+     - The 130 response pins move east
+   * - ``dmm_sram_power.txt``
+     - Unchanged
+     - Unchanged
 
 The held flag. In ``dmm`` ``stat_overrun`` is a one-clock pulse. In ``dmm_meco`` and ``dmm_eco``,
 once set it stays 1 until a configuration packet clears it; it reads 0 from the second clock
@@ -392,66 +449,68 @@ power figure that rests on the macros is therefore an estimate, and the hand-off
 block carries the same limitation.
 
 The power at the workload is given below by group, from sign-off's power of each instance at TT
-in mode ``func`` (``scripts/power_breakdown.py`` on the sign-off outputs of runs r07 and e08). The
-clock network is every cell between ``clk`` and the clock pins, traced in the final netlist, which
-gives the 501 clock tree buffers and the 499 clock gates. Registers are the 4,525 scan flops, and
-other logic is every other standard cell. Fill, decap and tap cells draw nothing in these models.
+in mode ``func`` (``scripts/power_breakdown.py`` on the sign-off outputs of each level in the
+release run of 1.2). The clock network is every cell between ``clk`` and the clock pins, traced
+in the final netlist, which gives 519 clock tree cells and 500 clock gates. Registers are the
+4,591 scan flops, the 66 spare flops among them, and other logic is every other standard cell,
+the logic spares and ties among them. Fill, decap and tap cells draw nothing in these models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 18 18 18 18
 
    * - Group
-     - ``dmm``, r07 (mW)
-     - Leakage (mW)
-     - ``dmm_eco``, e08 (mW)
-     - Leakage (mW)
+     - ``dmm`` (mW)
+     - ``dmm_meco`` (mW)
+     - ``dmm_eco`` (mW)
+     - Leakage, ``dmm`` (mW)
    * - Macros (14)
      - 47.80
-     - 1.805
+     - 47.80
      - 47.79
      - 1.805
    * - of which banks (8)
      - 19.50
-     - 1.031
+     - 19.50
      - 19.50
      - 1.031
    * - of which buffer macros (6)
      - 28.29
-     - 0.773
+     - 28.29
      - 28.30
      - 0.773
-   * - Clock network (1,000 cells)
-     - 3.12
-     - 0.003
-     - 3.12
-     - 0.003
-   * - Registers (4,525)
-     - 2.41
-     - 0.013
-     - 2.41
+   * - Clock network (1,019 cells)
+     - 3.29
+     - 3.29
+     - 3.29
+     - 0.004
+   * - Registers (4,591)
+     - 2.48
+     - 2.48
+     - 2.48
      - 0.013
    * - Other logic
-     - 11.76
-     - 0.054
+     - 11.80
+     - 11.80
      - 12.69
      - 0.056
    * - Total
-     - 65.08
-     - 1.874
-     - 66.01
-     - 1.876
+     - 65.37
+     - 65.37
+     - 66.25
+     - 1.878
 
-Sign-off's power figure (98.1 mW for r07 and 99.0 mW for e08) is 33.0 mW higher in both
-revisions, because sign-off adds the SRAM power assumed for the IR analysis (above) to each
-macro's own figure. The ECO's extra 0.93 mW is in the other logic, in the buffers and inverters
-that it added or resized.
+Sign-off's power figure (98.4 mW for ``dmm`` and ``dmm_meco``, 99.3 mW for ``dmm_eco``) is
+33.0 mW higher, because sign-off adds the SRAM power assumed for the IR analysis (above) to each
+macro's own figure. The ECO's extra 0.88 mW is in the other logic, in the buffers and inverters
+that it added or resized; the held flag's three spare cells change the total by less than
+0.01 mW. In release 1.1 the totals were 65.08 mW (``dmm``, r07) and 66.01 mW (``dmm_eco``, e08).
 
-The macro share, 73% of the table for r07 and 72% for e08, rests on the typical-only SRAM models
+The macro share, 73% of the table for ``dmm`` and 72% for ``dmm_eco``, rests on the typical-only SRAM models
 and is an estimate. Their clock pins are charged 1.345 pJ on every edge whether or not the macro
 is enabled, so each bank draws 2.43 to 2.45 mW and each buffer macro, which has two clock pins,
 4.71 to 4.73 mW, whatever its access rate. Each macro also leaks 0.129 mW, which makes 1.81 of the
-block's 1.87 mW of leakage.
+block's 1.88 mW of leakage.
 
 Scan
 ----
@@ -465,9 +524,10 @@ shifted in. The length and parity of each chain are given in the run records.
 Hand-off views
 --------------
 
-``make views`` builds the following for the base revision under ``build/views/dmm``, and
-``make views-eco`` the same for the ECO revision under ``build/views/dmm_eco``, each from its own
-routed database. The cell is named ``dmm`` in both.
+``make views`` builds the following for the base revision under ``build/views/dmm``,
+``make views-meco`` the same for the metal-only revision under ``build/views/dmm_meco``, and
+``make views-eco`` for the ECO revision under ``build/views/dmm_eco``, each from its own routed
+database. The cell is named ``dmm`` in all three.
 
 .. list-table::
    :header-rows: 1

@@ -2,13 +2,15 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. ``signoff.csv`` holds
-the main figures of the last whole sign-off run of each level: for ``dmm`` and ``dmm_eco`` those
-that the release run of 1.1 wrote with ``SIGNOFF_FLAGS=--record``, equal to those of r07 and e08,
-and for ``dmm_meco`` those of run m02's sign-off with ``--record``. ``dmm_final.png`` is the routed
-layout of r07, ``dmm_eco_final.png`` that of the ECO revision of run e08, ``dmm_clock_r06.png``
-the clock tree of r06 and r07, and ``dmm_route_r08.png`` the routed trial of r08 with spares and
-the clock rule, ``dmm_final_r09.png`` the final layout of r09 and ``dmm_meco_change_m02.png`` the cells and wires
-of m02's metal-only change on it. Slack is at the slow corner (setup) and the fast corner (hold) in
+the main figures of the last whole sign-off run of each level: for ``dmm``, ``dmm_meco`` and
+``dmm_eco`` those that the release run of 1.2 wrote with ``SIGNOFF_FLAGS=--record``, the first two
+equal to those of r09 and m02. ``dmm_final.png`` is the routed layout of r07, ``dmm_eco_final.png``
+that of the ECO revision of run e08 (release 1.1), ``dmm_clock_r06.png`` the clock tree of r06 and
+r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rule,
+``dmm_final_r09.png`` the final layout of r09 (and of ``dmm`` in release 1.2),
+``dmm_meco_change_m02.png`` the cells and wires of m02's metal-only change on it (and of
+``dmm_meco`` in release 1.2), and ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
+release 1.2. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -118,6 +120,16 @@ standard-cell area without macros, taps or fill.
      - 0
      - 0 after six passes; the hold stage's held route none
      - 7,272 final (sign-off, spares included)
+   * - `release 1.2 <release-1.2.rst>`_
+     - a940326
+     - ``dmm`` in the release run of 1.2, from an empty folder, byte for byte r09's; whole
+       sign-off run: SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0; the hold stage's held route none
+     - 7,272 final (sign-off, spares included)
 
 The I/O ECO revision (``dmm_eco``) has runs of its own, named e01 and on, each from the final
 database of a base run. Slack here is from the ECO script's log at global route, or from the
@@ -198,6 +210,22 @@ changed against the base (at most 1,077).
      - +1.2 (global route)
      - not routed
      -
+   * - `release 1.2 <release-1.2.rst>`_
+     - ``dmm_meco`` of release 1.2
+     - GDS and whole sign-off run, SIGNOFF PASS; the route stopped once at a pin without an
+       access point (DRT-1231), and its retry, on the stopped attempt's wires, reported 3,049
+       markers
+     - +171.3 (final report)
+     - +1.8 (sign-off)
+     - 3,049 in the router's report; 0 in sign-off's routing check
+     - 663
+   * - `e10 <e10-eco-route-retry.rst>`_
+     - ``dmm_meco`` of release 1.2, byte for byte (the dev build of m02)
+     - @E10_STAGE@
+     - @E10_RESP@
+     - @E10_SETUP@
+     - @E10_MARK@
+     - @E10_CHG@
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires
@@ -230,4 +258,7 @@ in each attempt.
 
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
 <release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from
-an empty build folder, which ended in SIGNOFF PASS for both.
+an empty build folder, which ended in SIGNOFF PASS for both. `release-1.2 <release-1.2.rst>`_
+records the clean ``make signoff`` of the three revisions at commit a940326, from an empty build
+folder, which ended in SIGNOFF PASS for all three, and the I/O ECO router's report of 3,049
+markers in it.

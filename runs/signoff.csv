@@ -2,35 +2,35 @@ name,figure,value
 dmm,bench_drain_clocks,178
 dmm,bench_reads_per_clock,2
 dmm,bench_writes_per_clock,1
-dmm,cell_area_um2,7189.54
+dmm,cell_area_um2,7271.91
 dmm,core_area_um2,27601.7
 dmm,die_area_um2,29561.2
 dmm,excepted_endpoints,4
 dmm,exceptions,6
-dmm,hold_slack_ns,0.001926
+dmm,hold_slack_ns,0.004481
 dmm,max_delays_ns,0.588
 dmm,period_ns,1.176
-dmm,power_mw,98.0792
-dmm,setup_slack_ns,0.001881
+dmm,power_mw,98.3678
+dmm,setup_slack_ns,0.011466
 dmm,synth_cells,48034
-dmm,timed_endpoints,21532
-dmm,wire_length_um,749298
+dmm,timed_endpoints,21666
+dmm,wire_length_um,754167
 dmm_eco,bench_drain_clocks,178
 dmm_eco,bench_reads_per_clock,2
 dmm_eco,bench_writes_per_clock,1
-dmm_eco,cell_area_um2,7289.23
+dmm_eco,cell_area_um2,7369.45
 dmm_eco,core_area_um2,27601.7
 dmm_eco,die_area_um2,29561.2
 dmm_eco,excepted_endpoints,4
 dmm_eco,exceptions,6
-dmm_eco,hold_slack_ns,0.008183
+dmm_eco,hold_slack_ns,0.002276
 dmm_eco,max_delays_ns,0.588
 dmm_eco,period_ns,1.176
-dmm_eco,power_mw,99.0085
-dmm_eco,setup_slack_ns,0.000443
-dmm_eco,synth_cells,48034
-dmm_eco,timed_endpoints,21532
-dmm_eco,wire_length_um,779311
+dmm_eco,power_mw,99.2515
+dmm_eco,setup_slack_ns,0.001821
+dmm_eco,synth_cells,48308
+dmm_eco,timed_endpoints,21666
+dmm_eco,wire_length_um,779926
 dmm_meco,bench_drain_clocks,178
 dmm_meco,bench_reads_per_clock,2
 dmm_meco,bench_writes_per_clock,1
