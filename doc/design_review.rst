@@ -252,7 +252,10 @@ The last column names the testbench case or the run that covers it.
        the wires that it finds, and the changed nets alone stalled it (runs e03 to e05), so every
        signal net is routed again while the clock nets keep their wires. The skew check runs on
        the ECO database too.
-     - The record of run e06 and ``make eco-skew``.
+     - The record of run e06 and ``make eco-skew``. In release 1.2 the router stopped once at
+       such a pin; by its log the retry's own markers went to 0, but its count, in the same
+       session, carried the stopped attempt's 3,049 markers over (release record and run e10);
+       the retry in a session of its own is open.
    * - E5
      - The [frozen] table keeps no macro and, with the response pins excepted and the pin order
        not kept, a script that sorted the bus by name would pass.

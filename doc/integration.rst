@@ -277,10 +277,11 @@ from its release run.
      - Setup +1.8 ps at SS after two SLVT swaps, hold +2.3 ps at FF
    * - The I/O ECO's detailed route
      - 0 markers after six passes
-     - The router stopped once at a pin without an access point, and its retry reported 3,049
-       markers; sign-off's routing, DRC and LVS checks pass on the GDS, and the router's rule
-       engine run alone over the whole die finds no short and 398 markers of the five kinds
-       that it finds on the base too (286 there)
+     - The router stopped once at a pin without an access point, and its retry in the same
+       session reported 3,049 markers, by its log those of the stopped attempt carried over.
+       Sign-off's routing, DRC and LVS checks pass on the GDS, and the router's rule engine run
+       alone over the whole die finds no short and 398 markers of the five kinds that it finds
+       on the base too (286 there)
    * - SRAM models
      - Typical views only, so every timing and power figure through the macros is an estimate,
        and so are the Liberty models of every revision

@@ -217,15 +217,17 @@ changed against the base (at most 1,077).
        markers
      - +171.3 (final report)
      - +1.8 (sign-off)
-     - 3,049 in the router's report; 0 in sign-off's routing check
+     - 3,049 in the router's report, by its log carried over from the stopped attempt; 0 in
+       sign-off's routing check
      - 663
    * - `e10 <e10-eco-route-retry.rst>`_
-     - ``dmm_meco`` of release 1.2, byte for byte (the dev build of m02)
-     - @E10_STAGE@
-     - @E10_RESP@
-     - @E10_SETUP@
-     - @E10_MARK@
-     - @E10_CHG@
+     - m02's ``dmm_meco``, byte for byte that of release 1.2
+     - detailed routing, stopped in the retry's first pass: the stopped attempt leaves no signal
+       wire, and the retry's count starts with the 3,049 markers carried over
+     - +186.6 (global route)
+     - -0.1 (global route)
+     - 3,049 carried into the retry
+     - 
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires

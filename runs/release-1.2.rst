@@ -179,11 +179,11 @@ M1 and 85 on the vias; 758 of them against VDD or VSS. They lie over the whole w
 26,440, 4,095, 2,607, 263, 25 and 0 markers.
 
 The count at which the second attempt ended is the count at which the first had stopped, and
-the passes 6 to 11 did not move it, which recalls runs e03 to e05, where the router kept the
-wires that it found: the script's retry had removed only the one clock net's wires, so the second
-attempt started from whatever the stopped attempt had left. Run e10 tries a
-retry that removes every signal net's wires again, so that it starts from the state of the first
-attempt with the failing pin's net unrouted as well, on the same ``dmm_meco`` database.
+its first pass began with it: ``Completing 10% with 3049 violations`` before it had routed
+anything, then 29,583 after the pass, which is the first attempt's 26,548 plus about 3,049. By
+the log's counts the router carried the stopped attempt's markers over into the second attempt,
+whose own markers went to 0. Run e10 showed that the stopped attempt had left no signal wire in
+the database, so the second attempt did start from the state of the first.
 
 The rest of the ECO ran on the database that this route wrote. Its hold stage found nothing to repair
 at its 2 ps margin::
@@ -234,8 +234,8 @@ strips 40 um wide, two threads each)::
 Neither has a short. The base's router had reported 0 markers, so the engine run alone finds
 markers of these five kinds on a database that its router called clean, and it finds 112 more of
 them on the ECO's. The 3,049 markers of the router's report, and its shorts, are not in the
-database that was signed off. Why the router's second attempt reported them is not known: its
-count ended at the count at which the first attempt had stopped, and did not move from the
-sixth pass to the eleventh, as in runs e03 to e05, where the router kept the wires that it had
-found. The flow does not stop on the router's count, so this went on to sign-off unremarked
-until the log was read.
+database that was signed off, which fits the reading of the log above (run e10). The script's
+line ``ECO routing_markers 3049`` is therefore wrong after a retry, and the flow does not stop
+on that count, so this went on to sign-off unremarked until the log was read. Open for the next
+run: the retry is to run in a session of its own, and the flow is to stop on a router count that
+is not 0.

@@ -26,9 +26,9 @@ of those nets, with every other net hidden (`eco/meco_image.tcl`).
 
 All three are signed off in release 1.2 (commit a940326): one clean `make signoff` from an empty
 build folder built them and ended in SIGNOFF PASS for `dmm`, `dmm_meco` and `dmm_eco`, with every
-own check passing (`runs/release-1.2.rst`). The I/O ECO's detailed router reported 3,049 markers
-at the end of its second attempt, although sign-off's routing, DRC and LVS checks pass on its GDS;
-section Release 1.2 gives what is known of it. RTL freeze is declared at commit 33407f4
+own check passing (`runs/release-1.2.rst`). The I/O ECO's script printed 3,049 router markers
+after a retry of its detailed route, which by the log's counts are the stopped first attempt's,
+carried over by the router; sign-off's routing, DRC and LVS checks pass on its GDS (section Release 1.2). RTL freeze is declared at commit 33407f4
 (specification, section RTL freeze), with the outline of its scan netlist: core 375.84 x 73.44 um (27,602 um2), die 380.16 x 77.76 um
 (29,561 um2). The frozen RTL is not edited for the held flag: `make meco-source` patches a copy
 (`eco/overrun`), and `dmm_meco` and `dmm_eco` are checked against that copy's synthesis, bench,
@@ -69,7 +69,7 @@ those runs' too.
 | Static IR drop | 3% per rail | 2.12% (sign-off) | 2.12% (sign-off) | 2.12% (sign-off) |
 | Power at the workload | | 98.4 mW (sign-off estimate) | 98.4 mW (sign-off estimate) | 99.3 mW (sign-off estimate) |
 | Global route overflow | none | 0 | not run: the held route of the nine nets left 0 markers | 0 |
-| Detailed route | no marker | none after the route's passes; 0 markers on the hold stage's held route | 0 markers in the held route, 0 on the copied wires (rule check in 3 tiles) | 3,049 in the router's report of its second attempt (section Release 1.2); sign-off's routing check: 0 violations, 0 shorts, 0 opens |
+| Detailed route | no marker | none after the route's passes; 0 markers on the hold stage's held route | 0 markers in the held route, 0 on the copied wires (rule check in 3 tiles) | 3,049 in the router's report after a retry, by the log carried over from the stopped first attempt (section Release 1.2); sign-off's routing check: 0 violations, 0 shorts, 0 opens |
 | DRC, LVS | clean | both pass (sign-off) | both pass (sign-off) | both pass (sign-off) |
 | Scan shift | every chain | 8 chains of 573 to 574 flops shift and match the chain list (`make scan-shift`) | the same 8 chains shift (`make meco-scan-shift`) | the same 8 chains shift (`make eco-scan-shift`) |
 | Four-state reset | no unknown control output | none on the RTL and on the final netlist | none on the final netlist (`make meco-xstate-gates`) | none on the final netlist (`make eco-xstate-gates`) |
@@ -134,21 +134,23 @@ Weaknesses and open items of release 1.2:
 - The I/O ECO's detailed route stopped in its first attempt, 90% into the third pass at 3,049
   markers, on a clock gate's pin without an access point (DRT-1231 at
   `u_write_stage.epoch[0].u_tags.entry[72].u_gate.u_icg/CLK`, net `clock_sub_tap_3_clk`, which the
-  ECO had not touched). The script removed that net's wires and ran the router again on the
-  database as the first attempt had left it. That second attempt's passes ended at 3,049 markers
-  again, unchanged from its sixth pass to its eleventh, and the router's report lists 3,049
-  (1,539 end-of-line keep-outs, 567 spacing, 444 shorts among them). The flow does not stop on the
-  router's count, so the run went on. On the final database, sign-off's LVS traced 0 shorts and 0
-  opens over 55,433 nets of the GDS, its routing check found 0 violations and its DRC no class of
-  error beyond a stock block's. The router's rule engine run over the whole die
-  (`eco/rule_count.tcl`, by hand after the run) found 398 markers on that database and no short:
-  246 end-of-line keep-outs, 56 corner spacing, 50 spacing, 40 end-of-line spacing and 6 minimum
-  width. On the base's final database, whose router had reported none, it found 286 of the same
-  five kinds (160, 60, 33, 28 and 5), and no short either. So the router's report, with its 444
-  shorts, does not describe the database that was signed off, and the ECO's database carries 112
-  more markers of the kinds that the engine also finds on the base when it is run alone; why
-  the router reported 3,049 is not known. Run e10 tries a retry that removes every signal
-  net's wires again (`runs/e10-eco-route-retry.rst`).
+  ECO had not touched). The script removed that net's wires and ran the router again in the same
+  session. The second attempt's report ended at 3,049 markers (444 shorts among them), unchanged
+  from its sixth pass to its eleventh, and the flow does not stop on that count, so the run went
+  on. By the log, the second attempt's count starts at 3,049 before it has routed anything, and
+  its first pass reads 29,583, the first attempt's 26,548 plus about 3,049: the router carried
+  the stopped attempt's markers over, and its own went to 0 (run e10, which also showed that the
+  stopped attempt leaves no signal wire in the database; the router's list of markers itself was
+  not read). On the final database,
+  sign-off's LVS traced 0 shorts and 0 opens over 55,433 nets of the GDS, its routing check found
+  0 violations and its DRC no class of error beyond a stock block's, and the router's rule engine
+  run alone over the whole die (`eco/rule_count.tcl`, by hand after the run) found no short and
+  398 markers: 246 end-of-line keep-outs, 56 corner spacing, 50 spacing, 40 end-of-line spacing
+  and 6 minimum width. On the base's final database, whose router had reported none, it found 286
+  of the same five kinds (160, 60, 33, 28 and 5). So the ECO's database carries 112 more markers
+  of the kinds that the engine finds on the base when it is run alone, and the script's line
+  `ECO routing_markers 3049` is wrong after a retry. Open: the retry is to run in a session of
+  its own and the flow is to stop on a router count that is not 0.
 - Setup on `dmm_eco` is +1.8 ps at SS, after two SLVT swaps (-1.5 ps before), and hold +2.3 ps at
   FF. Its skew at SS is 39.9 ps, against 29.9 ps in `dmm_meco`; the clock net `clock_sub_tap_3_clk`
   was routed again after the stop, and the script kept every other clock net's wires.
