@@ -161,8 +161,9 @@ Weaknesses and open items of release 1.2:
 requirements' I/O ECO, which keeps the frozen function; the one difference is `stat_overrun`,
 and the integration notes state it.
 
-Release 1.1 stays buildable at 1ffab6a, with its figures in `runs/release-1.1.rst` and in the
-README at that commit.
+CI passed on b8e7c82 (11 of 11 steps, 1,333 s) and on 3d069a6 (11 of 11, 1,160 s), on clean
+clones with an empty HOME; later commits change documents only. Release 1.1 stays buildable at
+1ffab6a, with its figures in `runs/release-1.1.rst` and in the README at that commit.
 
 ## Release 1.1
 
