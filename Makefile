@@ -33,3 +33,4 @@ include flow/signoff.mk
 include scripts/checks.mk
 include eco/meco.mk
 include eco/eco.mk
+include flow/dmm_950.mk

@@ -525,3 +525,112 @@ Floorplan).
 
 Any later change to the architecture gets the same review before it is made, and its findings are
 added to this table.
+
+Review of the 950 MHz grade
+---------------------------
+
+The plan of the 950 MHz grade ``dmm_950`` was reviewed against the requirements, the
+specification (section 950 MHz budgets) and the record of run f00 alone. Each case is worked at
+1052 ps at SS with 5% OCV and 35 ps of setup uncertainty, or at FF for hold, and nominal clock
+arrivals are f00's late launch divided by 1.05 and its early capture divided by 0.95.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Clocking the S0 and S1 registers 50 ps earlier than in f00 breaks the 80 ps skew rule at
+       SS. At nominal, the S1 registers arrive between 366 ps (the address map's capture at
+       x = 51 um, 348 ps early) and 392 ps (``write_phys_s1``, 412 ps late), and the launch
+       register of the bank read mux's worst path at 398 ps (418 ps late). The earliest S1
+       register then comes at 316 ps, and the skew is 82 ps. Without the lead these arrivals
+       already span 34 ps (364 to 398 ps), more than the 29.9 ps of r09 that the plan starts from.
+     - Medium
+     - The led registers are balanced to one target arrival rather than shifted, no earlier than
+       the latest register less 80 ps less a margin for the routed tree (24 to 48 ps late in
+       r07). The clock balance after routing leaves them out of its earliest register and of its
+       30 ps stop, which a 50 ps lead can never meet.
+     - ``make skew`` at SS and FF on the first routed run of dmm_950, with the led registers
+       listed.
+   * - G2
+     - The lead takes hold from every path that leaves an S0 or S1 register for one on the normal
+       clock, and the plan counts none. A lead of 50 ps at SS is 23 to 29 ps at FF (0.45 times
+       in row C2, 0.55 to 0.58 for BUFx2 in the tables). The write data into two buffer macros,
+       launched by S1 registers and sampled at edge 3 against the macro's 50 ps hold, goes from
+       +7.1 ps to -16 to -22 ps at FF. A scan hop from a led register to a normal one loses the
+       same, against +6.0 ps for the worst of f00's 41 scan inputs. At SS the whole 50 ps is
+       lost, against +17.2 ps for r09's worst hold there.
+     - High
+     - Only the registers that launch the failing families are led (memory, offset and bank bits
+       at S0, the physical addresses at S1). The write data and the configuration registers stay
+       on the normal clock. The lead is built at clock tree synthesis, so that the flow's hold
+       repair before routing pads the rest, because the hold stage after routing did not
+       converge at 46 delay cells in r08. The endpoints below 2 ps plus the lead at FF and SS are
+       counted on f01 before the lead is fixed.
+     - Hold at SS and FF in both modes in sign-off of dmm_950, and the hold stage's delay cell
+       count in the first routed run of dmm_950.
+   * - G3
+     - The plan keeps flops LVT, but the flow's repair already swaps them. The launch register of
+       the worst coalescing path, ``write_phys_s1[8]``, is SDFHx1_ASAP7_75t_SL in r09. In f00 the
+       failing paths start at 24 flops, and an SLVT SDFHx1 has 15 to 17 ps less clock-to-output
+       at SS (77.5 against 62.1 ps at 40 ps of slew and 2.88 fF). At FF the same swap launches
+       6.0 to 6.6 ps earlier and needs 2.8 to 4.4 ps more hold at SI and 1.1 to 4.4 ps more at
+       D. A scan hop at +6.0 ps from such a flop goes to about -0.6 ps, and ``step_wr_offset``
+       into S0 (+4.5 ps, the block's worst hold) to +0.1 ps if its S0 register is swapped.
+     - Medium
+     - The grade's flow bars the SLVT scan flops from repair and from the setup swaps, as it
+       bars every SDF cell from sizing. The SLVT step swaps logic cells only.
+     - The SLVT share check of dmm_950 with its count of SLVT scan flops (none), and hold at FF
+       in mode shift in sign-off of dmm_950.
+   * - G4
+     - The budgets read the skew of every path (13 to 47 ps) as OCV. From f00's arrivals and
+       clock reconvergence pessimism, launch and capture share 172 to 332 ps of the tree, so OCV
+       is only 5 ps (refill) to 20 ps (entry counters, address map). The other 8 to 34 ps is
+       nominal skew, with the S0 and S1 launch registers 15 to 27 ps after their captures (392
+       against 371 ps on the coalescing loop). Branches that part after 130 ps of a 410 ps tree
+       give at most 28 ps of OCV.
+     - Low
+     - The budgets give the split. A shallower tree gains at most the OCV part. Bringing the S0
+       and S1 registers to their captures' arrival recovers 15 to 27 ps before any lead, so the
+       lead of row G1 is counted from nominal arrivals.
+     - The family report of the first routed run of dmm_950, with each worst path's clock split
+       into nominal skew and OCV.
+   * - G5
+     - Lever 5 puts the copy-2 macros beside the drain picker, 73 um east of copy 2 of epoch 0
+       at x = 134 um, so at about x = 207 um in the centre gap. A pair with its pin channel is
+       24.7 um wide. It would narrow the 111 um gap, which holds the step bus pins that the grade
+       keeps, towards the 30 um gap of r04 that did not route. By the plan's own figures the
+       drain pick does not need it, since it closes with +66 ps after SLVT and +116 ps with the
+       S0 lead.
+     - Low
+     - Lever 5 is dropped unless the drain pick still misses after levers 1 to 3. If it is
+       taken, the macro row is checked again against the step pins and the centre gap's
+       congestion.
+     - The drain pick family in the first routed run of dmm_950, and the floorplan check in CI.
+   * - G6
+     - The limits of dmm_950 carry neither the 25% SLVT share nor the 80 ps skew over every
+       register, which the sign-off command does not measure, and the 950 MHz budgets name no
+       check of them for the grade, nor the scan shift and four-state checks. A dmm_950 with 26%
+       SLVT, or 85 ps of skew after the lead of row G1, would pass its sign-off. Rows F1 and N12
+       found the same gap for ``dmm_eco`` and ``dmm_meco``.
+     - Medium
+     - The grade's steps of ``make signoff`` run the skew, SLVT share, utilization, scan shift
+       and four-state checks on the final database and netlist of dmm_950, and the 950 MHz
+       budgets name them.
+     - Those steps in sign-off of dmm_950.
+
+The rest of the plan held when worked through. At SS the Liberty tables give the SLVT twins 0.77 to
+0.87 times the LVT delay by arc and 0.81 to 0.85 by cell over both edges (NAND2x1, NOR2x1, XOR2x2,
+AO21x1, OA21x2, OR4x1, INVx1, BUFx2, BUFx6f and BUFx24), and the savings of f00 imply 0.82 over each
+worst path's LVT logic with the launch flop left out. The SLVT share is about 3,470 of 54,544 cells
+(6.4%). The port budgets are 45%, 40% and 45% of 1052 ps, and with a 50 ps lead the step inputs keep
++126 ps of setup while their hold at FF gains. On the specification's estimate of 550 ps, the bank
+read keeps over 300 ps even if the macros slowed from TT to SS as BUFx2 does (1.33 to 1.38 times,
+294 ps for 240 ps). f00 gives no slack for the buffer read, so its margin rests on the typical macro
+model alone. Scaled by 950/850, the 2.13% IR drop of r05 is about 2.4%. Read latency and the drain
+rule are set in clocks and do not change.

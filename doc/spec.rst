@@ -651,6 +651,99 @@ Placed timing at SS must be within 5% of the period before routing starts, so th
 slack after global placement must be no worse than -59 ps. A larger miss goes back to the
 floorplan or the RTL, because repair after routing is not expected to recover it.
 
+950 MHz budgets
+---------------
+
+The level ``dmm_950`` is the frozen RTL built by the same flow at 1052 ps, with the outline, pins
+and pin order of ``dmm``. The usable period at SS is 1052 ps less 35 ps of uncertainty and about
+5% OCV (53 ps), so about 964 ps, and about 914 ps into a macro. The port budgets keep their share
+of the period (step bus 473 ps, responses 421 ps, status 473 ps outside).
+
+Run f00 timed r09's routed database at 1052 ps with the grade's SDC and the sign-off's extracted
+parasitics. Setup at SS fails by 112.5 ps at worst, with 706 failing endpoints and -34,067 ps in
+all, while hold at FF keeps +4.5 ps. The families below are those of ``scripts/path_families.py``.
+A saving from SLVT is the first-order figure of f00 for the family's worst path, with every LVT
+cell on it swapped. The SLVT twins of the cells on these paths have 0.77 to 0.83 times their
+delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Family
+     - f00 worst (ps), failing
+     - Worst path in f00
+     - Need and lever
+   * - Candidate refill, into ``candidate_valid``, ``candidate_index`` and ``candidate_row``
+     - -112.5, 114
+     - 995 cell and 105 wire, 16 levels, 241 um along x
+     - 113 ps. SLVT saves about 160. It is a loop through the candidates and ``pick_live``, so
+       skew cannot help, and synthesis at 1052 ps must size its exclusion compare and 2:1 tree.
+   * - Coalescing loop, S1 to ``entry_valid`` and ``entry_pending``
+     - -93.1, 472
+     - 861 cell (380 in 11 buffers) and 192 wire, 23 levels, 500 um along x
+     - 93 ps. SLVT saves about 128, and S1 early by up to 50 ps adds that much. The entries'
+       outputs keep +72 ps.
+   * - Read hit and buffer address, S1 to the read address of copies 0 and 1
+     - -87.2, 31
+     - 827 cell (440 in 9 buffers) and 191 wire, 16 levels, 418 um along x
+     - 87 ps. SLVT saves about 136, and S1 early adds up to 50 ps.
+   * - Entry counters, ``fill_count``, ``drain_count`` and ``drain_busy``
+     - -75.1, 17
+     - 883 cell and 157 wire, 23 levels, 409 um along x
+     - 75 ps. SLVT saves about 130, and S1 early adds up to 50 ps.
+   * - Buffer write address, S1 to the write address of copies 0 to 2
+     - -73.7, 44
+     - 831 cell (396 in 11 buffers) and 174 wire, 21 levels, 441 um along x
+     - 74 ps. SLVT saves about 123, and S1 early adds up to 50 ps.
+   * - Drain pick, S0 read bank to the read address of copy 2
+     - -69.1, 16
+     - 805 cell and 189 wire, 18 levels, 328 um along x, ending 73 um west of the picker
+     - 69 ps. SLVT saves about 135, and S0 early adds up to 50 ps. The candidates' own paths to
+       copy 2 keep +279 ps.
+   * - Address map, S0 to S1
+     - -33.5, 6
+     - 788 cell and 193 wire, 19 levels, 558 um along x
+     - 34 ps. SLVT saves about 95.
+   * - Bank address and bank read mux
+     - -8.8 and -3.9, 6
+     - mostly buffers (433 and 486 ps), 12 and 13 levels
+     - 9 ps. SLVT on a few cells.
+   * - Status pipeline
+     - +23.0, 0
+     - 766 cell and 166 wire
+     - None.
+   * - Step inputs, response outputs, status outputs
+     - +175.8, +336.2, +339.4, 0
+     - short paths at the pins
+     - None. The step inputs give the slack that S0 early takes.
+
+Every failing path is inside the core. The strip-long wires are the common cost: buffers and
+wire take 54 to 62% of the worst paths of the coalescing loop, the read hit and the buffer
+write address. The broadcasts of the S1 addresses run at 1.3 to 1.9 ps per um (262 ps from
+x = 231 to 36 um for ``write_phys_s1[8]``), against the 0.5 ps per um of buffered M5 in
+`Timing budgets`_, because the loads of 256 entries hang on them along the way. The clock adds
+13 to 47 ps of OCV on every path, since the launch and capture branches part after 130 to
+330 ps of a tree of about 410 ps.
+
+The levers are taken in this order, and each build is timed by family before the next:
+
+1. Synthesis, placement and repair at 1052 ps, with the SDC of the grade (run f01).
+2. SLVT on the logic cells of the failing paths. f00's 706 paths hold 3,195 cells that are not
+   SLVT, about 6% of the 54,544 cells together with the 0.5% in place, against the limit of 25%.
+   The first-order saving closes every family on r09's placement with 35 to 110 ps left, the
+   coalescing loop with the least (+35) and the refill next (+47). Flops stay LVT, because the
+   46 endpoints below 10 ps of hold at FF are their scan and data paths of one or two cells.
+3. Useful skew: the S0 and S1 registers clocked up to 50 ps early, which keeps the skew over
+   every register within 80 ps (29.9 ps in r09) and takes the slack from the step inputs. It
+   helps every family but the refill.
+4. Placement of each epoch's tag array in one block near the centre, and repeaters on M5 to M7
+   for the address broadcasts, aiming at 0.7 ps per um. In f00 the coalescing path goes from S1
+   at x = 237 um to a compare at x = 51 um and back to the entry at x = 324 um.
+5. The copy-2 macros beside the drain picker, which saves the last 73 um of the drain pick.
+
+Placement density and the clock tree's depth come after these, if a family still misses.
+
 Wire estimate
 -------------
 

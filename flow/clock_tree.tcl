@@ -421,6 +421,11 @@ report_clock_skew
 
 orfs_write_db $::env(RESULTS_DIR)/4_0_clock_tree.odb
 
+# VT plan, at a level that sets an SLVT share (dmm_950)
+if {[info exists ::env(DMM_VT_SHARE)]} {
+  source $::env(FLOW_SCRIPTS)/vt_plan.tcl
+}
+
 # Repair at the slow and the fast corner
 repair_timing_helper
 detailed_placement

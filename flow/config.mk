@@ -7,8 +7,13 @@ export FLOW_SCRIPTS = flow
 
 # Design
 export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-export SDC_FILE = constraints/dmm_func.sdc
+DMM_LEVEL ?= dmm
+ifeq ($(DMM_LEVEL),dmm_950)
+export DMM_FUNC_SDC = constraints/dmm_950_func.sdc
+else
 export DMM_FUNC_SDC = constraints/dmm_func.sdc
+endif
+export SDC_FILE = $(DMM_FUNC_SDC)
 export DMM_SCAN_EN_FREE = 1
 
 # Macros
@@ -36,7 +41,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+ifeq ($(DMM_LEVEL),dmm_950)
+export ABC_CLOCK_PERIOD_IN_PS = 1052
+else
 export ABC_CLOCK_PERIOD_IN_PS = 1176
+endif
 
 # Floorplan
 export FLOORPLAN_DEF = $(RESULTS_DIR)/2_0_floorplan.def
@@ -71,6 +80,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 # setup repair at global route took the input buffer of scan_in[2] away.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_BUFFER_REMOVAL = 1
+# dmm_950 puts its critical paths on SLVT before repair (flow/vt_plan.tcl). The target covers the
+# 4.4 ps by which placement parasitics read optimistic (r05) and the routing's spread.
+ifeq ($(DMM_LEVEL),dmm_950)
+export DMM_VT_SHARE = 0.20
+export DMM_VT_TARGET_PS = 25
+endif
 
 # Global route
 export MAX_ROUTING_LAYER = M7
@@ -90,3 +105,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # finds the swaps (flow/eco_plan.tcl); the final report applies them to the database that was
 # never extracted (flow/eco.tcl), so the final database keeps the patches of detailed routing.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco.tcl
+ifeq ($(DMM_LEVEL),dmm_950)
+export DMM_ECO_FLOPS_LVT = 1
+endif

@@ -34,9 +34,14 @@ proc eco_figures {label} {
 }
 
 # The SLVT twin of an LVT cell, or "" if there is none
+# A level that sets DMM_ECO_FLOPS_LVT (dmm_950) keeps its flops LVT, since an SLVT scan flop
+# launches earlier at FF and takes hold margin from its scan path.
 proc eco_slvt_cell {inst} {
   set master [get_property $inst ref_name]
   if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem]} {
+    return ""
+  }
+  if {[info exists ::env(DMM_ECO_FLOPS_LVT)] && [regexp {^(DFF|SDF)} $master]} {
     return ""
   }
   set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]

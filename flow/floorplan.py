@@ -142,11 +142,20 @@ def main():
         raise SystemExit(f"expected 8 banks and 6 buffers, found {len(banks)} and {len(buffers)}")
 
     # Outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), GRID_Y)
-    core_width = snap_up(core_area / core_height, GRID_X)
-    die_width = core_width + 2 * MARGIN
-    die_height = core_height + 2 * MARGIN
+    # A level given a die (DMM_DIE_UM, width and height) keeps it, whatever its netlist's area
+    die = os.environ.get("DMM_DIE_UM", "").split()
+    if die:
+        die_width, die_height = (float(value) for value in die)
+        core_width = die_width - 2 * MARGIN
+        core_height = die_height - 2 * MARGIN
+        if abs(snap(core_width, GRID_X) - core_width) > 1e-6 or abs(snap(core_height, GRID_Y) - core_height) > 1e-6:
+            raise SystemExit(f"die {die_width} x {die_height} um is off the core grid")
+    else:
+        core_area = (cell_area + macro_area) / UTILIZATION
+        core_height = snap(math.sqrt(core_area / ASPECT), GRID_Y)
+        core_width = snap_up(core_area / core_height, GRID_X)
+        die_width = core_width + 2 * MARGIN
+        die_height = core_height + 2 * MARGIN
     core_left = MARGIN
     core_right = MARGIN + core_width
     core_top = MARGIN + core_height

@@ -1,9 +1,31 @@
 # Carnallite-DMM physical design, stage by stage through OpenROAD-flow-scripts
 
-# Threads of each stage, pinned, since results repeat exactly only at a fixed count
-FLOW_CORES ?= 8
-ROUTE_CORES ?= 12
+# Level
+# dmm_950, the 950 MHz grade, is built by the same stages from the same RTL in a folder of its
+# own (make LEVEL-950 for any stage, flow/dmm_950.mk). Its period and constraints are set by level
+# here and in config.mk.
+DMM_LEVEL ?= dmm
+ifeq ($(DMM_LEVEL),dmm_950)
+FLOW_WORK := build/flow_950
+FLOW_FUNC_SDC := constraints/dmm_950_func.sdc
+# A drop-in for dmm, so it takes dmm's die (Carnallite-DMM specification, Floorplan) rather
+# than one sized from its own netlist
+FLOW_DIE_UM := 380.160 77.760
+else ifeq ($(DMM_LEVEL),dmm)
 FLOW_WORK := build/flow
+FLOW_FUNC_SDC := constraints/dmm_func.sdc
+else
+$(error unknown level DMM_LEVEL=$(DMM_LEVEL))
+endif
+
+# Threads of each stage, pinned, since results repeat exactly only at a fixed count
+# dmm_950 runs beside the ECO revisions' stages, so its routes take 8 threads.
+FLOW_CORES ?= 8
+ifeq ($(DMM_LEVEL),dmm_950)
+ROUTE_CORES ?= 8
+else
+ROUTE_CORES ?= 12
+endif
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dmm/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dmm/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dmm/base
@@ -14,7 +36,7 @@ FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 # command line. Synthesis also leaves SLVT to the resizer.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DMM_LEVEL=$(DMM_LEVEL)
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
@@ -43,7 +65,7 @@ $(FLOW_SETTINGS)/%.txt: flow/config.mk
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/dmm_func.sdc \
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json $(FLOW_FUNC_SDC) \
 		$(FLOW_SETTINGS)/common.txt $(FLOW_SETTINGS)/Synthesis.txt
 	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
@@ -52,7 +74,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/dmm_func.sdc \
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/scan_swap.tcl \
 		flow/pdn.tcl flow/parasitics.tcl $(FLOW_SETTINGS)/Floorplan.txt
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	openroad -python -exit flow/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_0_floorplan.def \
+	DMM_DIE_UM="$(FLOW_DIE_UM)" openroad -python -exit flow/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_0_floorplan.def \
 		$(FLOW_REPORTS)/2_0_floorplan.rpt > $(FLOW_LOGS)/2_0_floorplan.log 2>&1 \
 		|| { tail -5 $(FLOW_LOGS)/2_0_floorplan.log; exit 1; }
 	$(ORFS) do-floorplan
@@ -70,11 +92,11 @@ $(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.odb flow/save_image.tcl
 	DMM_IMAGE_STAGE=$* $(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_$* > /dev/null
 
 # Clock tree: the project's own structure in place of the stock tree builder
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl $(FLOW_SETTINGS)/Clock_tree.txt
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/vt_plan.tcl $(FLOW_SETTINGS)/Clock_tree.txt
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb $@
 	$(ORFS) run RUN_SCRIPT=flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts > /dev/null \
 		|| { tail -5 $(FLOW_LOGS)/4_1_cts.log; exit 1; }
-	grep "^Clock tree: balance\|^Clock tree:.*buffers" $(FLOW_LOGS)/4_1_cts.log
+	grep "^Clock tree: balance\|^Clock tree:.*buffers\|^VT \(cells\|swaps\|after\)" $(FLOW_LOGS)/4_1_cts.log
 	cp $(FLOW_RESULTS)/4_1_cts.odb $@
 
 $(FLOW_LOGS)/4_2_report_clock.log: $(FLOW_RESULTS)/4_cts.odb flow/report_clock.tcl
@@ -85,8 +107,24 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl
 		$(FLOW_SETTINGS)/Global_route.txt
 	$(ORFS) do-5_1_grt
 
+# The router's own final count must be 0, or the stage stops before fill
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(call ROUTE_COUNT,$(FLOW_LOGS)/5_2_route.log)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final count of a detailed route
+# The router prints its count of violations after every pass, and the last one is the route's.
+# A log without one fails, as does a count that is not 0.
+ROUTE_COUNT = awk '/Number of violations = [0-9]+\./ { count = $$NF; sub(/\.$$/, "", count) } \
+	END { if (count == "") { print "ROUTE no final count in $(1)"; exit 1 } \
+	print "ROUTE final count " count " in $(1)"; exit (count != 0) }' $(1)
+
+ROUTE_LOG ?= $(FLOW_LOGS)/5_2_route.log
+.PHONY: route-count
+route-count:
+	@$(call ROUTE_COUNT,$(ROUTE_LOG))
 
 # Repair of the routed database's shorts, tried in run r06b and not part of the flow: it left more
 # markers than it removed. It writes 5_4_repair.odb beside the routed database.
@@ -117,7 +155,6 @@ $(FLOW_RESULTS)/5_4_clock.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_c
 # endpoints below the flow's margin get delay cells (flow/hold_fix.tcl). The repaired database is
 # timed the same way again, and the stage fails if an endpoint then misses hold. The I/O ECO runs
 # the same stage. Arguments: database stem, flow command, log folder, SDC of mode func.
-FLOW_FUNC_SDC := constraints/dmm_func.sdc
 FLOW_SHIFT_SDC := constraints/dmm_shift.sdc
 HOLD_PLAN = rm -f $@ $@.* && \
 	HOLD_DATABASE=$(1) $(2) HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN) run RUN_SCRIPT=flow/hold_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null && \
@@ -140,7 +177,8 @@ HOLD_PLAN = rm -f $@ $@.* && \
 # checked there (flow/route_splice.tcl); the held nets at a marker are released and routed with
 # the touched nets in the next session, for at most four sessions. If markers are still left, or
 # with HOLD_ROUTE = all, every signal net is routed again from its guides (flow/hold_route_all.tcl),
-# as in release 1.1. The stage fails unless the route that it keeps has no marker.
+# as in release 1.1, in at most three sessions (a pin without access stops one, and its net is
+# routed again in the next). The stage fails unless the route that it keeps has no marker.
 # The stage repairs the endpoints below HOLD_STAGE_MARGIN in its plans, which time hold as sign-off
 # does and agreed with it within 0.2 ps (runs e08 and m01). At the flow's 10 ps margin, r09 needed
 # 46 delay cells, and the held route of their 99 nets broke the corner spacing of M2 and M3 at 16 or
@@ -184,10 +222,18 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 		if [ $$route = held ]; then \
 			true; \
 		else \
-			rm -f $@; \
-			$(2) run RUN_SCRIPT=flow/hold_route_all.tcl RUN_LOG_NAME_STEM=6_0_hold_route_all > /dev/null && \
-			grep "^HOLD" $(5)/6_0_hold_route_all.log && \
-			grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route_all.log; \
+			rm -f $@ $(dir $@)6_0_hold_access.txt; \
+			for attempt in 1 2 3; do \
+				log=$(5)/6_0_hold_route_all_$$attempt.log; \
+				if HOLD_ROUTE_LOG=$(abspath $(5))/6_0_hold_route_all_$$attempt.log \
+						$(2) run RUN_SCRIPT=flow/hold_route_all.tcl RUN_LOG_NAME_STEM=6_0_hold_route_all_$$attempt > /dev/null; then \
+					break; \
+				fi; \
+				grep "^HOLD" $$log; \
+				grep -q "^HOLD route again" $$log && [ $$attempt -lt 3 ] || exit 1; \
+			done && \
+			grep "^HOLD" $$log && \
+			grep -q "^HOLD routing_markers 0$$" $$log; \
 		fi && \
 		test -f $@; \
 	fi

@@ -1,14 +1,15 @@
 # Carnallite-DMM hand-off views of the routed block
 
-VIEWS_SOURCE ?= build/flow/results/asap7/dmm/base
-VIEWS_OUT ?= build/views/dmm
+VIEWS_SOURCE ?= $(FLOW_RESULTS)
+VIEWS_OUT ?= build/views/$(DMM_LEVEL)
 VIEWS_LOGS ?= $(dir $(VIEWS_OUT))logs/$(notdir $(VIEWS_OUT))
 VIEWS_DESIGN := dmm
 VIEWS_CORNERS := slow typical fast
 VIEWS_DATABASE := $(VIEWS_SOURCE)/6_final.odb
-VIEWS_FUNC_SDC ?= constraints/dmm_func.sdc
+VIEWS_FUNC_SDC ?= $(FLOW_FUNC_SDC)
+VIEWS_LIMITS ?= signoff/$(DMM_LEVEL).limits.toml
 VIEWS_SHIFT_SDC ?= constraints/dmm_shift.sdc
-VIEWS_OPENROAD = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
+VIEWS_OPENROAD = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_LIMITS=$(VIEWS_LIMITS) \
 	openroad -no_init -no_splash -exit -threads 4
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_OUT)/$(VIEWS_DESIGN),.lef .v _pins.txt _sram_power.txt)
@@ -28,7 +29,7 @@ $(VIEWS_OUT)/$(VIEWS_DESIGN).gds: $(VIEWS_DATABASE)
 	cp $(VIEWS_SOURCE)/6_final.gds $@
 
 # Abstract, netlist, pin order and SRAM power
-$(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) flow/views_layout.tcl signoff/$(VIEWS_DESIGN).limits.toml
+$(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) flow/views_layout.tcl $(VIEWS_LIMITS)
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
 	@rm -f $(VIEWS_LAYOUT)
 	$(VIEWS_OPENROAD) flow/views_layout.tcl > $(VIEWS_LOGS)/layout.log 2>&1 \

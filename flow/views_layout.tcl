@@ -79,7 +79,7 @@ puts "Pin order: [llength $rows] signal ports in $out/${design}_pins.txt"
 # SRAM power assumed for the static IR drop
 # The figures per macro are the specification's estimates, which the limits file holds as
 # [power.macro_mw].
-set limits_file signoff/$design.limits.toml
+set limits_file $::env(VIEWS_LIMITS)
 set channel [open $limits_file]
 set section ""
 set power {}

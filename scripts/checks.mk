@@ -1,7 +1,7 @@
 # Carnallite-DMM own checks: the targets that sign-off does not measure
 
-CHECKS_WORK ?= build/checks
-CHECKS_RESULTS ?= build/flow/results/asap7/dmm/base
+CHECKS_WORK ?= build/checks$(if $(filter-out dmm,$(DMM_LEVEL)),/$(DMM_LEVEL))
+CHECKS_RESULTS ?= $(FLOW_RESULTS)
 CHECKS_PYTHON ?= python3
 PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
 SYNTH_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
@@ -12,12 +12,13 @@ SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 SKEW_ODB ?= $(FINAL_ODB)
 SKEW_SPEF ?= $(wildcard $(basename $(SKEW_ODB)).spef)
 XSTATE_RTL ?= $(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CELL_MODELS := $(CHECKS_WORK)/cells/asap7_cells.v
+CELL_MODELS := build/checks/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 
-.PHONY: own-checks floorplan-check floorplan-selftest utilization xstate-rtl xstate-gates scan-shift skew vt-share
+.PHONY: own-checks floorplan-check floorplan-selftest utilization xstate-rtl xstate-gates scan-shift skew vt-share \
+	spares spares-selftest
 
-own-checks: floorplan-check utilization xstate-rtl xstate-gates scan-shift skew vt-share
+own-checks: floorplan-check utilization xstate-rtl xstate-gates scan-shift skew vt-share spares
 
 # Floorplan and scan targets on the placed database
 floorplan-check:
@@ -78,6 +79,14 @@ skew:
 	grep -q "^PASS clock_skew slow shift:" $(CHECKS_WORK)/skew/skew_slow_shift.log
 	grep -q "^PASS clock_skew fast shift:" $(CHECKS_WORK)/skew/skew_fast_shift.log
 
+# Spare cells on the final database: every logic cell within reach of a group, and 1 to 2% of
+# the cells
+spares:
+	$(CHECKS_PYTHON) scripts/spare_reach.py $(FINAL_ODB)
+
+spares-selftest:
+	$(CHECKS_PYTHON) scripts/spare_reach.py $(FINAL_ODB) --selftest
+
 # Share of SLVT cells in the final netlist
 vt-share:
 	$(CHECKS_PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
@@ -91,7 +100,8 @@ SELFTEST_DATABASE := $(SELFTEST_WORK)/database
 SELFTEST_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(CHECKS_RESULTS)/4_cts.odb)
 SELFTEST_CHAINS ?= $(SCAN_CHAINS)
 # Longest cases first, so that the scan shift and the skew run side by side
-SELFTEST_CASES := scan-enable skew xstate-rtl xstate-gates xstate-gates-busy scan-link scan-list scan-swap scan-move vt-share
+SELFTEST_CASES := scan-enable skew xstate-rtl xstate-gates xstate-gates-busy scan-link scan-list scan-swap scan-move vt-share \
+	route-count
 SELFTEST_TARGETS := $(addprefix selftest-,$(SELFTEST_CASES))
 BAD_INPUTS := $(CHECKS_PYTHON) tests/selftest/bad_inputs.py
 
@@ -129,6 +139,12 @@ selftest-vt-share: SELFTEST_INPUT = a netlist with 26 of 100 cells SLVT
 selftest-vt-share: SELFTEST_BUILD = $(BAD_INPUTS) slvt-netlist $(SELFTEST_WORK)/vt-share/slvt.v
 selftest-vt-share: SELFTEST_CHECK = vt-share FINAL_NETLIST=$(SELFTEST_WORK)/vt-share/slvt.v
 selftest-vt-share: SELFTEST_EXPECT = ^FAIL vt_share: SLVT 26.0%
+
+selftest-route-count: SELFTEST_INPUT = the detailed route's log with its final count set to 3
+selftest-route-count: SELFTEST_BUILD = tac $(ROUTE_LOG) | sed '0,/Number of violations = [0-9]*\./s//Number of violations = 3./' | tac \
+	> $(SELFTEST_WORK)/route-count/5_2_route.log
+selftest-route-count: SELFTEST_CHECK = route-count ROUTE_LOG=$(SELFTEST_WORK)/route-count/5_2_route.log
+selftest-route-count: SELFTEST_EXPECT = ^ROUTE final count 3 in
 
 selftest-xstate-rtl: SELFTEST_INPUT = the RTL with the reset branch of u_commit.fill_epoch deleted
 selftest-xstate-rtl: SELFTEST_BUILD = $(BAD_INPUTS) drop-reset rtl/dmm_commit.sv $(SELFTEST_WORK)/xstate-rtl/dmm_commit.sv --register fill_epoch

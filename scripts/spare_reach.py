@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Distance from every logic cell to its nearest spare cell group.
 
-Usage: spare_reach.py DATABASE.odb [--cell INSTANCE ...]
+Usage: spare_reach.py DATABASE.odb [--cell INSTANCE ...] [--selftest]
 
 A group is the set of instances named spare_N_*, and its place is the mean of their centres.
 Logic cells are all standard cells but taps, fill, decaps and the spares themselves. Distances are
 Manhattan, from cell centre to group centre, in um. The cells in the macro pin channels, which hold
 no group, are reported apart. The script exits with 1 when a cell outside them lies more than
-25 um from every group. --cell prints the nearest group of the named instances, for an ECO's
-planning. The script needs odb, so from any other Python it starts itself again under
+25 um from every group, or when the spare logic cells (ties left out) are not 1 to 2% of the
+standard cells. --cell prints the nearest group of the named instances, for an ECO's planning.
+--selftest deletes every second group in memory and exits with 1 unless both rules then fail. The script needs odb, so from any other Python it starts itself again under
 `openroad -python`.
 """
 
@@ -26,6 +27,8 @@ except ImportError:
 SPARE = re.compile(r"^spare_(\d+)_")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REACH = 25.0
+SHARE = (1.0, 2.0)
+TIE = re.compile(r"^TIE")
 
 
 def centre(inst, dbu):
@@ -41,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
     parser.add_argument("--cell", action="append", default=[])
+    parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         print(f"FAIL spare_reach: no database {args.database}")
@@ -48,8 +52,30 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
     block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
+    if args.selftest:
+        return selftest(block)
+    return measure(block, args.cell)
 
+
+def selftest(block):
+    for inst in list(block.getInsts()):
+        match = SPARE.match(inst.getName())
+        if match and int(match.group(1)) % 2 == 0:
+            inst.setDoNotTouch(False)
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    iterm.getNet().setDoNotTouch(False)
+            odb.dbInst.destroy(inst)
+    print("REACH selftest: every second spare group deleted")
+    failed = measure(block, [], quiet=True)
+    seen = {rule for rule in ("spare_reach", "spare_share") if rule in failed}
+    for rule in ("spare_reach", "spare_share"):
+        print(f"{'PASS' if rule in seen else 'FAIL'} selftest {rule}: {'failed' if rule in seen else 'did not fail'}")
+    return 0 if len(seen) == 2 else 1
+
+
+def measure(block, names, quiet=False):
+    dbu = block.getDbUnitsPerMicron()
     members = {}
     logic = []
     masters = {}
@@ -66,8 +92,8 @@ def main():
         else:
             logic.append((inst.getName(), centre(inst, dbu)))
     if not members or not logic:
-        print(f"FAIL spare_reach: {len(members)} spare groups and {len(logic)} logic cells in {args.database}")
-        return 1
+        print(f"FAIL spare_reach: {len(members)} spare groups and {len(logic)} logic cells")
+        return {"spare_reach", "spare_share"} if quiet else 1
 
     groups = {}
     spread = 0.0
@@ -105,8 +131,15 @@ def main():
         print(f"REACH far {distance:5.1f} um  {name} at {x:.2f} {y:.2f}")
 
     worst = outside[-1][0]
-    status = 0 if worst <= REACH else 1
-    for name in args.cell:
+    failed = set() if worst <= REACH else {"spare_reach"}
+    spares = sum(count for name, count in masters.items() if not TIE.match(name))
+    share = 100.0 * spares / (len(logic) + cells)
+    if not SHARE[0] <= share <= SHARE[1]:
+        failed.add("spare_share")
+    if quiet:
+        return failed
+    status = 1 if failed else 0
+    for name in names:
         inst = block.findInst(name)
         if inst is None:
             print(f"FAIL spare_reach: no instance {name}")
@@ -115,8 +148,10 @@ def main():
         distance, group = nearest(centre(inst, dbu))
         x, y = groups[group]
         print(f"REACH cell {name}: group spare_{group} at {x:.2f} {y:.2f}, {distance:.1f} um")
-    print(f"{'PASS' if status == 0 else 'FAIL'} spare_reach: the farthest logic cell outside the pin channels "
-          f"is {worst:.1f} um from a group (at most {REACH:.0f} um)")
+    print(f"{'FAIL' if 'spare_reach' in failed else 'PASS'} spare_reach: the farthest logic cell outside the pin "
+          f"channels is {worst:.1f} um from a group (at most {REACH:.0f} um)")
+    print(f"{'FAIL' if 'spare_share' in failed else 'PASS'} spare_share: {spares} spare logic cells, {share:.2f}% of "
+          f"{len(logic) + cells} standard cells ({SHARE[0]:.0f} to {SHARE[1]:.0f}%)")
     return status
 
 
