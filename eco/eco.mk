@@ -10,8 +10,11 @@ ECO_SIGNOFF_OUT := build/signoff/dmm_eco
 ECO_SELFTEST := build/checks/selftest/eco-count
 
 # The base's settings, in a work folder of its own. The final report also reports the ports.
+# Every stage of the ECO runs on ECO_CORES threads, since its results repeat exactly only at a fixed
+# count.
+ECO_CORES ?= 7
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	POST_FINAL_REPORT_TCL=eco/report_ports.tcl
 
 .PHONY: eco eco-count eco-count-selftest eco-skew eco-views views-eco signoff-dmm-eco
@@ -29,11 +32,17 @@ signoff-flow: signoff-flow-eco
 SIGNOFF_STEPS_eco := eco-views signoff-dmm-eco eco-count eco-count-selftest eco-skew
 
 # Pins, drivers, repeaters and routing
-$(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl $(ECO_FUNC_SDC) flow/global_route_pre.tcl
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+# The detailed route runs once, and the stage fails unless the router's own last count in the
+# session's log is 0 and agrees with its report (flow/route_markers.py).
+$(ECO_RESULTS)/6_0_io_eco.odb: $(ECO_BASE) eco/io_eco.tcl flow/route_markers.py $(ECO_FUNC_SDC) flow/global_route_pre.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@ $(ECO_REPORTS)/6_0_io_eco_drc.rpt
 	ECO_BASE=$(abspath $(ECO_BASE)) ECO_SDC=$(ECO_FUNC_SDC) \
-		$(ECO_ORFS) run RUN_SCRIPT=eco/io_eco.tcl RUN_LOG_NAME_STEM=6_0_io_eco > /dev/null
+		$(ECO_ORFS) run RUN_SCRIPT=eco/io_eco.tcl RUN_LOG_NAME_STEM=6_0_io_eco > /dev/null \
+		|| { grep "^ECO\|ERROR" $(ECO_LOGS)/6_0_io_eco.log; exit 1; }
 	grep "^ECO" $(ECO_LOGS)/6_0_io_eco.log
+	$(PYTHON) flow/route_markers.py ECO $(ECO_LOGS)/6_0_io_eco.log $(ECO_REPORTS)/6_0_io_eco_drc.rpt \
+		|| { rm -f $@; exit 1; }
 
 # Hold on the routed database, as in the base flow (HOLD_PLAN, HOLD_FIX and HOLD_CHECK in
 # flow/flow.mk)

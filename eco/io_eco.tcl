@@ -352,33 +352,138 @@ response_slack "global route"
 report_checks -path_delay max -corner slow -to [get_ports resp*] -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner slow -from [get_ports step_*] -digits 1
 
-# Detailed route, with as many passes as the base had, and again after each stop at a pin
-# without an access point
-# The router can stop (DRT-1231) at a pin of a net that the ECO did not touch. That net then loses
-# its wires too and the router runs again.
-set log_file $::env(LOG_DIR)/6_0_io_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_io_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error "ECO: detailed routing stopped in attempt $attempt: $message"
-  }
-  set channel [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "ECO no access point at $pin: [[$iterm getNet] getName] is routed again"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+# Clock wires that end on a grid line over a pin
+# The detailed router works in boxes of 7 by 7 global-route cells, shifted in each pass. A box in
+# which a kept wire ends on a pin needs one of that pin's access points inside it, and otherwise
+# the router stops (DRT-1231). The base's router split two clock wires exactly on a cell line over
+# a clock gate's pin, with the pin's access point on the far side, and in the release run the box
+# west of the line at x = 29.07 um stopped in pass 3 (run e11). Such a clock net is routed again
+# with the signal nets, and every other clock net keeps its wires.
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend shapes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
     }
   }
+  return $shapes
 }
+proc access_points {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set points {}
+  foreach access [$iterm getPrefAccessPoints] {
+    lassign [$access getPoint] px py
+    if {$orient in {MY R180}} {
+      set px [expr {$width - $px}]
+    }
+    if {$orient in {MX R180}} {
+      set py [expr {$height - $py}]
+    }
+    lappend points [list [expr {$x + $px}] [expr {$y + $py}]]
+  }
+  return $points
+}
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+set grid_y [dict create]
+foreach line [$grid getGridX] {
+  dict set grid_x $line 1
+}
+foreach line [$grid getGridY] {
+  dict set grid_y $line 1
+}
+set split_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      lappend points [list $layer {*}$point]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {[llength $points]} {
+        lassign [lindex $points end] - px py
+        lappend points [list [[$via getBottomLayer] getName] $px $py] [list [[$via getTopLayer] getName] $px $py]
+      }
+    }
+  }
+  set found ""
+  foreach iterm [$net getITerms] {
+    set shapes [pin_shapes $iterm]
+    set access [access_points $iterm]
+    if {![llength $access]} {
+      continue
+    }
+    foreach point $points {
+      lassign $point layer px py
+      set across 0
+      foreach {lines coordinate} [list $grid_x 0 $grid_y 1] {
+        set value [expr {$coordinate ? $py : $px}]
+        if {![dict exists $lines $value]} {
+          continue
+        }
+        set sides [lsort -unique [lmap ap $access {expr {([lindex $ap $coordinate] > $value) - ([lindex $ap $coordinate] < $value)}}]]
+        if {$sides in {1 -1}} {
+          set across 1
+        }
+      }
+      if {!$across} {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+          set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] um on $layer"
+        }
+      }
+    }
+  }
+  if {$found ne ""} {
+    puts "ECO clock wire split on a grid line over a pin: [$net getName], $found"
+    lappend split_clocks $net
+  }
+}
+foreach net $split_clocks {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO clock_nets_rerouted [llength $split_clocks]"
+
+# Detailed route, with as many passes as the base had
+# The route runs once, and a route that stops or leaves a marker stops the ECO. eco/eco.mk checks
+# the router's own final count in this session's log as well.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_io_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
@@ -389,6 +494,9 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "ECO routing_markers $markers"
+if {$markers} {
+  error "ECO: detailed routing left $markers markers"
+}
 
 # Fill, supplies and results
 filler_placement $::env(FILL_CELLS)

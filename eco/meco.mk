@@ -87,7 +87,8 @@ SIGNOFF_STEPS_meco := meco-views signoff-dmm-meco meco-scan-shift meco-xstate-ga
 # other net held, and the copy of their wires into the changed database with a rule check around
 # them. A spare whose pin the router could not reach is avoided in the next attempt, and a rule
 # check's marker on a new wire becomes a keep-out for it, for at most six attempts. The stage fails
-# unless the last attempt leaves no marker of either kind.
+# unless the last attempt leaves no marker of either kind. The held route's markers are the router's
+# own last count in that session's log, which must agree with its report (flow/route_markers.py).
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow/route_splice.tcl
 	@mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_REPORTS)
 	rm -f $@ $(MECO_RESULTS)/6_0_meco* $(MECO_RESULTS)/meco_avoid.txt
@@ -103,8 +104,9 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE) eco/meco.tcl flow/route_held.tcl flow
 	for attempt in 1 2 3 4 5 6; do \
 		echo "MECO attempt $$attempt"; \
 		session eco/meco; \
+		rm -f $(MECO_REPORTS)/6_0_meco_drc.rpt; \
 		session flow/route_held; \
-		if grep -q "^MECO routing_markers 0$$" $(MECO_LOGS)/6_0_route_held.log; then \
+		if $(PYTHON) flow/route_markers.py MECO $(MECO_LOGS)/6_0_route_held.log $(MECO_REPORTS)/6_0_meco_drc.rpt; then \
 			session flow/route_splice; \
 			if grep -q "^MECO drc_tiles [0-9]* markers_on_routed_nets 0$$" $(MECO_LOGS)/6_0_route_splice.log; then \
 				finished=yes; break; \

@@ -107,24 +107,19 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl
 		$(FLOW_SETTINGS)/Global_route.txt
 	$(ORFS) do-5_1_grt
 
-# The router's own final count must be 0, or the stage stops before fill
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/Detailed_route.txt
-	rm -f $(FLOW_RESULTS)/5_2_route.odb
+# The router's own final count in the route's session must be 0 and agree with its report
+# (flow/route_markers.py), or the stage stops before fill
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_markers.py $(FLOW_SETTINGS)/Detailed_route.txt
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/5_route_drc.rpt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
-	$(call ROUTE_COUNT,$(FLOW_LOGS)/5_2_route.log)
+	$(MAKE) --no-print-directory route-count
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final count of a detailed route
-# The router prints its count of violations after every pass, and the last one is the route's.
-# A log without one fails, as does a count that is not 0.
-ROUTE_COUNT = awk '/Number of violations = [0-9]+\./ { count = $$NF; sub(/\.$$/, "", count) } \
-	END { if (count == "") { print "ROUTE no final count in $(1)"; exit 1 } \
-	print "ROUTE final count " count " in $(1)"; exit (count != 0) }' $(1)
-
 ROUTE_LOG ?= $(FLOW_LOGS)/5_2_route.log
+ROUTE_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
 .PHONY: route-count
 route-count:
-	@$(call ROUTE_COUNT,$(ROUTE_LOG))
+	$(PYTHON) flow/route_markers.py ROUTE $(ROUTE_LOG) $(ROUTE_REPORT)
 
 # Repair of the routed database's shorts, tried in run r06b and not part of the flow: it left more
 # markers than it removed. It writes 5_4_repair.odb beside the routed database.
@@ -196,6 +191,9 @@ $(HOLD_SETTINGS): hold-settings
 .PHONY: hold-settings
 hold-settings:
 # Arguments: database stem, flow command, list of the plans, SDC of mode func, log folder.
+# Each route's session is judged by the router's own final count in its log, which must agree with
+# the session's report (flow/route_markers.py).
+HOLD_REPORT = $(subst /logs/,/reports/,$(5))/6_0_hold_drc.rpt
 HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 	HOLD_DATABASE=$(1) HOLD_SDC=$(4) HOLD_LISTS=$(abspath $(3)) HOLD_CELL=BUFx2_ASAP7_75t_L HOLD_MAX_CHAIN=4 \
 		$(2) HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN) run RUN_SCRIPT=flow/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix > /dev/null && \
@@ -207,9 +205,10 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 			ROUTE_SPLICE_SDC=$(abspath $(dir $@))/6_0_hold_edit.sdc && \
 		route=all && \
 		for session in $(if $(filter held,$(HOLD_ROUTE)),1 2 3 4); do \
+			rm -f $(HOLD_REPORT); \
 			$(2) run RUN_SCRIPT=flow/route_held.tcl RUN_LOG_NAME_STEM=6_0_hold_route > /dev/null || exit 1; \
 			grep "^HOLD" $(5)/6_0_hold_route.log; \
-			if grep -q "^HOLD routing_markers 0$$" $(5)/6_0_hold_route.log; then \
+			if $(PYTHON) flow/route_markers.py HOLD $(5)/6_0_hold_route.log $(HOLD_REPORT); then \
 				$(2) run RUN_SCRIPT=flow/route_splice.tcl RUN_LOG_NAME_STEM=6_0_hold_splice > /dev/null || exit 1; \
 				grep "^HOLD" $(5)/6_0_hold_splice.log | grep -v "^HOLD wire "; \
 				if grep -q "^HOLD drc_tiles [0-9]* markers_on_routed_nets 0$$" $(5)/6_0_hold_splice.log; then \
@@ -233,7 +232,7 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 				grep -q "^HOLD route again" $$log && [ $$attempt -lt 3 ] || exit 1; \
 			done && \
 			grep "^HOLD" $$log && \
-			grep -q "^HOLD routing_markers 0$$" $$log; \
+			$(PYTHON) flow/route_markers.py HOLD $$log $(HOLD_REPORT); \
 		fi && \
 		test -f $@; \
 	fi
@@ -247,7 +246,7 @@ $(FLOW_RESULTS)/5_4_clock_hold.txt: $(FLOW_RESULTS)/5_4_clock.odb flow/hold_extr
 	$(call HOLD_PLAN,5_4_clock,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_clock_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
-		flow/route_splice.tcl flow/hold_route_all.tcl
+		flow/route_splice.tcl flow/hold_route_all.tcl flow/route_markers.py
 	$(call HOLD_FIX,5_4_clock,$(ORFS_ROUTE),$<,$(FLOW_FUNC_SDC),$(FLOW_LOGS))
 
 $(FLOW_RESULTS)/6_1_fill_hold.txt: $(FLOW_RESULTS)/6_1_fill.odb

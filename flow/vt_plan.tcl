@@ -63,23 +63,20 @@ lassign [vt_counts] total slvt
 set budget [expr {int($vt_share * $total) - $slvt}]
 puts "VT cells $total slvt $slvt budget $budget target_ps $vt_target"
 
+# A swap drops the placement parasitics of the nets at the cell until they are estimated again, so
+# each pass chooses its swaps from one timing of all the paths, applies them together and then
+# estimates again. A cell chosen for an earlier path of the pass counts towards every later path
+# that passes through it.
 set swaps 0
 for {set pass 1} {$pass <= $vt_passes && $budget > 0} {incr pass} {
-  set endpoints {}
+  set chosen [dict create]
+  set pass_swaps 0
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $vt_target -sort_by_slack] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  set pass_swaps 0
-  foreach endpoint $endpoints {
     if {$budget <= 0} {
       break
     }
-    set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
-    set slack [get_property $path slack]
-    if {$slack >= $vt_target} {
-      continue
-    }
+    set needed [expr {$vt_target - [get_property $path slack]}]
     set cells {}
     set previous ""
     foreach point [get_property $path points] {
@@ -87,24 +84,32 @@ for {set pass 1} {$pass <= $vt_passes && $budget > 0} {incr pass} {
       set arrival [get_property $point arrival]
       set inst [get_cells -quiet -of_objects $pin]
       if {$previous ne "" && $inst ne "" && [get_property $pin direction] eq "output"
-          && ![dict exists $vt_clock [get_full_name $inst]] && [vt_twin $inst] ne ""} {
-        lappend cells [list [expr {$arrival - $previous}] $inst]
+          && ![dict exists $vt_clock [get_full_name $inst]]} {
+        set delay [expr {$arrival - $previous}]
+        if {[dict exists $chosen [get_full_name $inst]]} {
+          set needed [expr {$needed - $vt_gain * $delay}]
+        } elseif {[vt_twin $inst] ne ""} {
+          lappend cells [list $delay $inst]
+        }
       }
       set previous $arrival
     }
-    set needed [expr {$vt_target - $slack}]
     foreach cell [lsort -real -decreasing -index 0 $cells] {
       if {$needed <= 0 || $budget <= 0} {
         break
       }
       lassign $cell delay inst
-      replace_cell $inst [vt_twin $inst]
+      dict set chosen [get_full_name $inst] $inst
       set needed [expr {$needed - $vt_gain * $delay}]
-      incr swaps
-      incr pass_swaps
       incr budget -1
     }
   }
+  dict for {name inst} $chosen {
+    replace_cell $inst [vt_twin $inst]
+    incr pass_swaps
+    incr swaps
+  }
+  estimate_parasitics -placement
   vt_figures "pass $pass ($pass_swaps swaps)"
   if {$pass_swaps == 0} {
     break
@@ -114,6 +119,3 @@ for {set pass 1} {$pass <= $vt_passes && $budget > 0} {incr pass} {
 lassign [vt_counts] total slvt
 puts [format "VT swaps %d slvt_cells %d of %d (%.1f%%)" $swaps $slvt $total [expr {100.0 * $slvt / $total}]]
 vt_figures after
-
-# The swaps leave the resizer's parasitics stale, and repair stops on them (EST-0104)
-estimate_parasitics -placement

@@ -143,8 +143,8 @@ selftest-vt-share: SELFTEST_EXPECT = ^FAIL vt_share: SLVT 26.0%
 selftest-route-count: SELFTEST_INPUT = the detailed route's log with its final count set to 3
 selftest-route-count: SELFTEST_BUILD = tac $(ROUTE_LOG) | sed '0,/Number of violations = [0-9]*\./s//Number of violations = 3./' | tac \
 	> $(SELFTEST_WORK)/route-count/5_2_route.log
-selftest-route-count: SELFTEST_CHECK = route-count ROUTE_LOG=$(SELFTEST_WORK)/route-count/5_2_route.log
-selftest-route-count: SELFTEST_EXPECT = ^ROUTE final count 3 in
+selftest-route-count: SELFTEST_CHECK = route-count ROUTE_LOG=$(SELFTEST_WORK)/route-count/5_2_route.log ROUTE_REPORT=
+selftest-route-count: SELFTEST_EXPECT = ^FAIL ROUTE route_markers: the router ended with 3 markers
 
 selftest-xstate-rtl: SELFTEST_INPUT = the RTL with the reset branch of u_commit.fill_epoch deleted
 selftest-xstate-rtl: SELFTEST_BUILD = $(BAD_INPUTS) drop-reset rtl/dmm_commit.sv $(SELFTEST_WORK)/xstate-rtl/dmm_commit.sv --register fill_epoch

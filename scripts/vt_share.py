@@ -16,6 +16,7 @@ MACROS = {"fakeram_256x64", "fakeregfile_128x64"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri"}
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 
 
@@ -28,6 +29,7 @@ def main():
         return 1
 
     counts = {"R": 0, "L": 0, "SL": 0}
+    slvt_sequential = 0
     macros = 0
     unknown = set()
     for line in open(netlist):
@@ -39,6 +41,7 @@ def main():
         if cell:
             if not PHYSICAL.match(name):
                 counts[cell.group(2)] += 1
+                slvt_sequential += cell.group(2) == "SL" and SEQUENTIAL.match(name) is not None
         elif name in MACROS:
             macros += 1
         else:
@@ -52,6 +55,7 @@ def main():
     shares = {flavour: 100.0 * count / total for flavour, count in counts.items()}
     for flavour, label in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
         print(f"{label:5s} {counts[flavour]:7d} cells {shares[flavour]:5.1f}%")
+    print(f"SLVT  {slvt_sequential:7d} of them flops, latches or clock gates")
     passed = shares["SL"] <= SLVT_LIMIT
     print(f"{'PASS' if passed else 'FAIL'} vt_share: SLVT {shares['SL']:.1f}% of {total} cells "
           f"(at most {SLVT_LIMIT:.0f}%), {macros} macros not counted")
