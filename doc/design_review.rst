@@ -253,9 +253,9 @@ The last column names the testbench case or the run that covers it.
        signal net is routed again while the clock nets keep their wires. The skew check runs on
        the ECO database too.
      - The record of run e06 and ``make eco-skew``. In release 1.2 the router stopped once at
-       such a pin; by its log the retry's own markers went to 0, but its count, in the same
-       session, carried the stopped attempt's 3,049 markers over (release record and run e10);
-       the retry in a session of its own is open.
+       such a pin and its retry in the same session carried the stopped attempt's 3,049 markers
+       over (release record and run e10). Row H1 removes the stop at its cause, and the route
+       runs once (run e11).
    * - E5
      - The [frozen] table keeps no macro and, with the response pins excepted and the pin order
        not kept, a script that sorted the bus by name would pass.
@@ -526,6 +526,64 @@ Floorplan).
 Any later change to the architecture gets the same review before it is made, and its findings are
 added to this table.
 
+Findings on release 1.2
+-----------------------
+
+Release 1.2 was reviewed as shipped, from its release record, its logs and its run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The I/O ECO's detailed route stopped with DRT-1231 at
+       ``u_write_stage.epoch[0].u_tags.entry[72].u_gate.u_icg/CLK``, a pin of the net
+       ``clock_sub_tap_3_clk`` whose wires the ECO keeps, and needed a second attempt. Nothing
+       placed around the gate had changed. The base's router had split the kept clock wire
+       exactly on a global-route grid line over the pin, with the pin's only access point beyond
+       the line, and a routing box that ended on that line in pass 3 stopped.
+     - Medium
+     - Before its route, the I/O ECO finds every kept clock wire that ends on a pin on a grid line
+       with the pin's access points beyond it (two nets in ``dmm_meco``) and routes those nets
+       again from their guides. The route runs once.
+     - Run e11: one route, 0 markers after 8 passes, SIGNOFF PASS for ``dmm_eco``. The release
+       run of 1.3 is to show the same.
+   * - H2
+     - ``ECO routing_markers 3049`` was printed and the flow went on to sign-off, because the
+       count of a retry in the same session started from the stopped attempt's markers and no
+       stage checked the router's own count.
+     - Medium
+     - ``flow/route_markers.py`` fails unless a session's log holds one finished detailed route
+       whose last count is 0 and equals its report. The base's route, every session of the hold
+       stages, ``dmm_meco``'s held route and the I/O ECO are judged by it, and a retry that is
+       kept (the hold stage's fallback) runs in a session of its own from the database written
+       before it.
+     - The check's failures on the release's retry, on two routes in one session, on a report
+       that disagrees and on a missing log (run e11), ``make selftest-route-count``, and the
+       count of each route in the release run of 1.3.
+   * - H3
+     - The router's rule engine run alone (``eco/rule_count.tcl``) found 286 markers on the base
+       and 398 on ``dmm_eco`` where the routers and sign-off found none, and they were not
+       classified.
+     - Low
+     - None needed. They follow the tiles of the global-route grid: the same databases on the
+       grid shifted by 285 and 1,710 nm give other markers, and none is found on all three. They
+       are a net's shape checked against its own metal or end-of-line keep-outs of no area.
+     - Run e11's counts on three grids and ``eco/rule_classes.py``.
+   * - H4
+     - The integration notes did not say which ECO revision keeps the frozen function:
+       ``dmm_eco`` of 1.2 is equivalent to the patched RTL, that of 1.1 (1ffab6a) to the frozen
+       RTL.
+     - Low
+     - The integration notes name release 1.1's ``dmm_eco`` for a chip without the held flag
+       and place ``dmm_950`` with the frozen function.
+     - Integration notes, introduction.
+
 Review of the 950 MHz grade
 ---------------------------
 
@@ -555,8 +613,8 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
        the latest register less 80 ps less a margin for the routed tree (24 to 48 ps late in
        r07). The clock balance after routing leaves them out of its earliest register and of its
        30 ps stop, which a 50 ps lead can never meet.
-     - ``make skew`` at SS and FF on the first routed run of dmm_950, with the led registers
-       listed.
+     - Not taken: run f01 closed without a lead. ``make skew-950`` reads 54.9 ps at SS and
+       53.6 ps at FF on f01.
    * - G2
      - The lead takes hold from every path that leaves an S0 or S1 register for one on the normal
        clock, and the plan counts none. A lead of 50 ps at SS is 23 to 29 ps at FF (0.45 times
@@ -572,8 +630,8 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
        repair before routing pads the rest, because the hold stage after routing did not
        converge at 46 delay cells in r08. The endpoints below 2 ps plus the lead at FF and SS are
        counted on f01 before the lead is fixed.
-     - Hold at SS and FF in both modes in sign-off of dmm_950, and the hold stage's delay cell
-       count in the first routed run of dmm_950.
+     - Not taken: no register is led in f01, whose hold is +3.6 ps at FF and +3.2 ps at SS in
+       both modes (sign-off), with no delay cell from the hold stage.
    * - G3
      - The plan keeps flops LVT, but the flow's repair already swaps them. The launch register of
        the worst coalescing path, ``write_phys_s1[8]``, is SDFHx1_ASAP7_75t_SL in r09. In f00 the
@@ -585,8 +643,11 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
      - Medium
      - The grade's flow bars the SLVT scan flops from repair and from the setup swaps, as it
        bars every SDF cell from sizing. The SLVT step swaps logic cells only.
-     - The SLVT share check of dmm_950 with its count of SLVT scan flops (none), and hold at FF
-       in mode shift in sign-off of dmm_950.
+     - Open in part. The VT plan and the setup ECO of the grade keep flops LVT, but repair
+       after the tree and at global route still swapped or sized 19 scan flops to SLVT in f01
+       (16 in ``dmm``), since barring SDF cells from its choices does not stop it sizing the
+       flops in place. ``make vt-share-950`` prints 20 SLVT flops, latches and clock gates;
+       hold in mode shift is +3.6 ps at FF (sign-off of f01).
    * - G4
      - The budgets read the skew of every path (13 to 47 ps) as OCV. From f00's arrivals and
        clock reconvergence pessimism, launch and capture share 172 to 332 ps of the tree, so OCV
@@ -598,8 +659,7 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
      - The budgets give the split. A shallower tree gains at most the OCV part. Bringing the S0
        and S1 registers to their captures' arrival recovers 15 to 27 ps before any lead, so the
        lead of row G1 is counted from nominal arrivals.
-     - The family report of the first routed run of dmm_950, with each worst path's clock split
-       into nominal skew and OCV.
+     - Open: the split is not yet in the budgets, and the family report was not run on f01.
    * - G5
      - Lever 5 puts the copy-2 macros beside the drain picker, 73 um east of copy 2 of epoch 0
        at x = 134 um, so at about x = 207 um in the centre gap. A pair with its pin channel is
@@ -611,7 +671,7 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
      - Lever 5 is dropped unless the drain pick still misses after levers 1 to 3. If it is
        taken, the macro row is checked again against the step pins and the centre gap's
        congestion.
-     - The drain pick family in the first routed run of dmm_950, and the floorplan check in CI.
+     - Not taken: f01 met setup at SS with the macro row of ``dmm`` (sign-off).
    * - G6
      - The limits of dmm_950 carry neither the 25% SLVT share nor the 80 ps skew over every
        register, which the sign-off command does not measure, and the 950 MHz budgets name no
@@ -622,7 +682,8 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
      - The grade's steps of ``make signoff`` run the skew, SLVT share, utilization, scan shift
        and four-state checks on the final database and netlist of dmm_950, and the 950 MHz
        budgets name them.
-     - Those steps in sign-off of dmm_950.
+     - The steps of ``dmm_950`` in ``make signoff`` (``flow/dmm_950.mk``), run by hand on f01:
+       skew, SLVT share, utilization, scan shift, four-state, floorplan and spare checks.
 
 The rest of the plan held when worked through. At SS the Liberty tables give the SLVT twins 0.77 to
 0.87 times the LVT delay by arc and 0.81 to 0.85 by cell over both edges (NAND2x1, NOR2x1, XOR2x2,

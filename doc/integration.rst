@@ -18,6 +18,13 @@ alone. The cells and signal wires of ``dmm_eco`` differ from ``dmm_meco``'s on e
 M7 (see `Masks of the revisions`_). Which one is used depends on the operand network's
 floorplan and on whether the chip wants the held flag.
 
+A chip that keeps the frozen function, with ``stat_overrun`` as a one-clock pulse, takes ``dmm``
+with the responses on the west third. With the responses on the east third it takes ``dmm_eco``
+of release 1.1 (commit 1ffab6a), which is built on ``dmm`` of that release and is equivalent to
+the frozen RTL. Release 1.2's ``dmm_eco`` carries the held flag and has no frozen-function
+counterpart in that release. The 950 MHz grade ``dmm_950`` is built from the frozen RTL, so it has
+the one-clock ``stat_overrun`` of ``dmm`` and the responses on the west third.
+
 Pins
 ----
 
@@ -253,6 +260,56 @@ Every column is the release run of 1.2 (commit a940326); the final netlists of `
 report. In release 1.1 the same figures were, for ``dmm`` (r07) and ``dmm_eco`` (e08): insertion
 delay 449.4 and 460.0 ps at SS, skew 76.6 and 71.7 ps at SS, responses +168.3 ps, step bus
 +147.9 ps, worst hold +1.9 and +8.2 ps at FF, 98.1 and 99.0 mW.
+
+Speed grade dmm_950
+-------------------
+
+``dmm_950`` is the engine for the chip's 950 MHz processor clusters. It is the frozen RTL built
+again by the same flow with a 1052 ps core clock, and it drops into ``dmm``'s place: the die
+(380.16 x 77.76 um), the pins, their shapes and the pin order are those of ``dmm`` (sign-off's
+frozen check on ``dmm``'s final database), and so are the function, cycle by cycle, the read
+latency of 5 clocks and the one-clock ``stat_overrun``. Its views carry the same names as
+``dmm``'s, under ``build/views/dmm_950``.
+
+What differs is inside. Its cells, their sizes and their threshold flavours are its own, as are
+its clock tree and wiring. The macros stand where ``dmm``'s do. The port budgets keep their share
+of the faster period: 473 ps for the step bus, 421 ps for the responses and 473 ps for status,
+outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dmm`` (release 1.2)
+     - ``dmm_950`` (run f01)
+   * - Core clock
+     - 1176 ps
+     - 1052 ps
+   * - Standard cells in the final netlist
+     - 54,544
+     - 56,807
+   * - SLVT share
+     - 0.5%
+     - 5.5%
+   * - Clock skew over every register, SS
+     - 29.9 ps
+     - 54.9 ps
+   * - Power at the workload, TT
+     - 98.4 mW
+     - 110.3 mW
+   * - SRAM power for the IR analysis, each bank and buffer
+     - 3.0 and 1.5 mW
+     - 3.36 and 1.68 mW
+   * - Static IR drop
+     - 2.12%
+     - 2.37% (VDD), 2.07% (VSS)
+
+The power of ``dmm_950`` is sign-off's figure for the bench's workload run at 1.052 ns, at TT in
+mode ``func``. Like every power figure of the block it is an estimate, since the SRAMs have
+typical-only views and their power is the specification's per-macro figure scaled by 950/850.
+The ``dmm_950`` figures are from run f01 on a development build, not yet from a release run, and
+its spare cells miss the 1% floor of the plan in that run (0.99%).
 
 Open items
 ----------

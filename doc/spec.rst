@@ -678,7 +678,7 @@ delay.
      - -112.5, 114
      - 995 cell and 105 wire, 16 levels, 241 um along x
      - 113 ps. SLVT saves about 160. It is a loop through the candidates and ``pick_live``, so
-       skew cannot help, and synthesis at 1052 ps must size its exclusion compare and 2:1 tree.
+       skew cannot help, and repair must size its exclusion compare and 2:1 tree.
    * - Coalescing loop, S1 to ``entry_valid`` and ``entry_pending``
      - -93.1, 472
      - 861 cell (380 in 11 buffers) and 192 wire, 23 levels, 500 um along x
@@ -743,6 +743,24 @@ The levers are taken in this order, and each build is timed by family before the
 5. The copy-2 macros beside the drain picker, which saves the last 73 um of the drain pick.
 
 Placement density and the clock tree's depth come after these, if a family still misses.
+
+Run f01 took the first two levers and closed the grade with them. Synthesis at 1052 ps gives the
+netlist of 1176 ps byte for byte, since the flow's mapping does not depend on the period, so the
+gains all come after it. Once the clock tree is built and balanced, the VT plan
+(``flow/vt_plan.tcl``) puts the logic of every path below +25 ps at SS on SLVT, flops and clock
+cells left out, within a budget of 20% of the cells. In f01 it swapped 2,779 cells (5.0%) and took
+the worst slack from -305 to -158 ps before repair, and repair after the tree and after global
+route closed the rest. The clock balance after routing brought the tree's spread from 95 to 55 ps,
+against 30 ps in ``dmm``, and left one path of the coalescing loop at -0.8 ps whose logic was all
+SLVT. The setup ECO of the grade therefore may also swap the clock leaf of a failing path's launch
+register to SLVT, which clocks that leaf's registers a few ps earlier, if the endpoint gains and
+hold at FF keeps its floor. One such swap took f01 to +1.2 ps. The grade's final netlist has 5.5%
+SLVT cells.
+
+The targets that sign-off does not measure are held by the project's own checks on the grade's
+final database and netlist, as for ``dmm``: skew over every register at SS and FF in both modes,
+the SLVT share, utilization, scan shift through every chain, four-state reset, the floorplan rules
+and the spare cells.
 
 Wire estimate
 -------------

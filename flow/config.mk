@@ -72,6 +72,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+# dmm_950 ends with about 4% more cells than dmm, and with dmm's 40 um between spare groups its
+# 561 spares were 0.99% of them and one cell was 25.1 um from a group (run f01). At 36 um the
+# groups are about a tenth more, and a cell at the south core edge is at most 18 + 5 um away.
+ifeq ($(DMM_LEVEL),dmm_950)
+export DMM_SPARE_COLUMN_UM = 36
+endif
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # Clock tree
@@ -105,6 +111,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # finds the swaps (flow/eco_plan.tcl); the final report applies them to the database that was
 # never extracted (flow/eco.tcl), so the final database keeps the patches of detailed routing.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco.tcl
+# dmm_950 keeps its flops LVT in the setup ECO and may swap a launch register's clock leaf there
 ifeq ($(DMM_LEVEL),dmm_950)
 export DMM_ECO_FLOPS_LVT = 1
+export DMM_ECO_CLOCK_LEAVES = 1
 endif

@@ -171,6 +171,55 @@ for {set pass 1} {$pass <= $eco_passes && $budget > 0} {incr pass} {
   }
 }
 
+# Launch clocks of the endpoints that still miss
+# At a level that sets DMM_ECO_CLOCK_LEAVES (dmm_950), an endpoint that still misses setup once its
+# data paths are on SLVT gets the clock leaf of its launch register swapped to SLVT, which clocks
+# the leaf's registers a few ps earlier. The swap is kept only if the endpoint gains and hold at the
+# fast corner stays above its floor.
+if {[info exists ::env(DMM_ECO_CLOCK_LEAVES)]} {
+  set leaves 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack]
+    set flop [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$slack >= 0 || $flop eq ""} {
+      continue
+    }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $flop] {
+      if {[get_property $pin is_clock]} {
+        set clock_pin $pin
+      }
+    }
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set inst [get_cells -quiet -of_objects $driver]
+    if {$inst eq "" || [dict exists $swapped [get_full_name $inst]]} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem] || ![llength [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]]} {
+      continue
+    }
+    set old [lindex [get_lib_cells -of_objects $inst] 0]
+    replace_cell $inst [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]
+    set gained [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack]
+    if {$gained > $slack && [worst_slack -corner fast -min] >= $hold_floor} {
+      dict set swapped [get_full_name $inst] [list $inst $old]
+      puts [format "ECO clock leaf %s to SLVT for %s: %.1f to %.1f ps" [get_full_name $inst] \
+        [get_full_name $endpoint] $slack $gained]
+      incr swaps
+      incr leaves
+    } else {
+      replace_cell $inst $old
+    }
+  }
+  eco_figures "clock leaves ($leaves swaps)"
+}
+
 lassign [eco_cell_count] total slvt
 puts [format "ECO swaps %d taken_back_for_hold %d slvt_cells %d of %d (%.1f%%)" $swaps $reverted $slvt $total \
   [expr {100.0 * $slvt / $total}]]

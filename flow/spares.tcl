@@ -124,10 +124,13 @@ proc free {box row_height segments fixed obstacles} {
 # Offsets from a grid point, nearest first, within half a pitch each way
 # A group that finds no room inside its own grid cell is dropped, since a group moved farther
 # would only stand beside a neighbour, as at a grid point over a bank.
+# A level with more cells may set a closer column pitch (DMM_SPARE_COLUMN_UM), so that its spares
+# keep 1 to 2% of its cells and every cell its reach.
+set column_um [expr {[info exists ::env(DMM_SPARE_COLUMN_UM)] ? $::env(DMM_SPARE_COLUMN_UM) : 40.0}]
 set row_pitch [expr {round(22.0 * $dbu)}]
-set column_pitch [expr {round(40.0 * $dbu)}]
+set column_pitch [expr {round($column_um * $dbu)}]
 set first_row [expr {round(5.0 * $dbu)}]
-set first_column [expr {round(20.0 * $dbu)}]
+set first_column [expr {round($column_um / 2 * $dbu)}]
 set step_x [expr {4 * $site_width}]
 set offsets {}
 for {set dx [expr {-($column_pitch / 2 / $step_x) * $step_x}]} {$dx <= $column_pitch / 2} {incr dx $step_x} {

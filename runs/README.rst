@@ -9,8 +9,10 @@ that of the ECO revision of run e08 (release 1.1), ``dmm_clock_r06.png`` the clo
 r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rule,
 ``dmm_final_r09.png`` the final layout of r09 (and of ``dmm`` in release 1.2),
 ``dmm_meco_change_m02.png`` the cells and wires of m02's metal-only change on it (and of
-``dmm_meco`` in release 1.2), and ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
-release 1.2. Slack is at the slow corner (setup) and the fast corner (hold) in
+``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
+release 1.2, and ``dmm_950_final_f01.png`` the final layout of run f01 of the 950 MHz grade. The
+``dmm_950`` rows of ``signoff.csv`` are those of f01's sign-off run on its development build, not
+of a release run. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -228,6 +230,49 @@ changed against the base (at most 1,077).
      - -0.1 (global route)
      - 3,049 carried into the retry
      - 
+   * - `e11 <e11-eco-route-at-cause.rst>`_
+     - m02's ``dmm_meco``, byte for byte that of release 1.2
+     - GDS and whole sign-off run, SIGNOFF PASS; two kept clock wires split on a grid line over a
+       pin routed again before the route, which ran once
+     - +170.8 (final report)
+     - +1.7 (sign-off)
+     - 0 after eight passes (router and sign-off)
+     - 663
+
+The 950 MHz grade (``dmm_950``) has runs named f00 and on, with the columns of the base's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 10 10 10 10 10 12
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `f00 <f00-path-plan-950.rst>`_
+     - f0ed2be
+     - r09's routed database timed at 1052 ps, no build
+     - -112.5 (sign-off parasitics)
+     - -34,067
+     - +4.5 at FF
+     - 
+     - 
+     - 
+   * - `f01 <f01-first-build-950.rst>`_
+     - 291f3ae and the setup ECO's clock leaf step
+     - GDS and whole sign-off run on a development build: SIGNOFF PASS; the spare check misses
+       (0.99% of the cells, one cell 25.1 um from a group)
+     - +1.2 (sign-off)
+     - 0 (sign-off)
+     - +3.6 at FF (sign-off)
+     - 0
+     - 0 after six passes
+     - 7,526 final (sign-off)
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires

@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and the chains are stitched after global placement"
 
+# The workload's activity at the grade's own period. The bench takes the first period_ns that it
+# is given, and sign-off adds design.json's 1.176 ns after this one.
+[power]
+workload = "test=workload +period_ns=1.052"
+
 # Against the base revision's final database
 # The grade is a drop-in for dmm: the same ports, die and core, pin shapes and pin order. Its
 # cells, macros' places and wiring are its own.

@@ -16,6 +16,10 @@ Three revisions ship in release 1.2, each built by `make signoff` from the one b
 | `dmm_meco` | `dmm`'s final database, by the metal-only script (`make meco`) | the base with `stat_overrun` held until a configuration packet (interface document, Status outputs), made of 3 spare cells and metal only: masks M1 to M4 and V1 to V3 change |
 | `dmm_eco` | `dmm_meco`'s final database, by the I/O ECO script (`make eco`) | the responses on the east third, with tighter port budgets, and the held flag of `dmm_meco` |
 
+A fourth level, `dmm_950`, is the grade for the chip's 950 MHz processor clusters: the frozen RTL
+built again by the same flow at 1052 ps, with `dmm`'s outline, pins and pin order, as a drop-in
+(section Speed grade dmm_950). It is not in a release yet.
+
 | Base revision `dmm` (release 1.2, = r09) | Change of `dmm_meco` (release 1.2, = m02) | ECO revision `dmm_eco` (release 1.2) |
 |---|---|---|
 | ![Base revision](runs/dmm_final_r09.png) | ![dmm_meco change](runs/dmm_meco_change_m02.png) | ![ECO revision](runs/dmm_eco_final_1.2.png) |
@@ -74,6 +78,76 @@ those runs' too.
 | Scan shift | every chain | 8 chains of 573 to 574 flops shift and match the chain list (`make scan-shift`) | the same 8 chains shift (`make meco-scan-shift`) | the same 8 chains shift (`make eco-scan-shift`) |
 | Four-state reset | no unknown control output | none on the RTL and on the final netlist | none on the final netlist (`make meco-xstate-gates`) | none on the final netlist (`make eco-xstate-gates`) |
 | Mutants, coverage | 85% / 70%, 90% lines and branches | 100% of mutants and of control mutants caught, 100% of lines and branches | 100% and 100% on the patched copy | same patched copy and bench |
+
+## Speed grade dmm_950
+
+| `dmm_950`, run f01 (development build) |
+|---|
+| ![dmm_950](runs/dmm_950_final_f01.png) |
+
+`dmm_950` is selected by level in the same scripts (`DMM_LEVEL = dmm_950`; `make STAGE-950` for
+any target, such as `make finish-950`, `make views-950` or `make skew-950`) and builds in
+`build/flow_950`. Its limits are `signoff/dmm_950.limits.toml`, its functional constraints
+`constraints/dmm_950_func.sdc`, and its sign-off configuration holds a [frozen] table against
+`dmm`'s final database for ports, pins, pin order and outline. The plan came from `dmm`'s routed
+database timed at 1052 ps (run f00: -112.5 ps at SS in 706 endpoints, by path family in the
+specification, section 950 MHz budgets). Run f01 took the plan's first two levers: the whole flow
+at 1052 ps, and SLVT on the logic of the critical paths after the clock tree (`flow/vt_plan.tcl`,
+2,779 cells). The setup ECO of the grade may also swap a failing path's launch clock leaf to SLVT,
+which closed its last path. The frozen RTL is unchanged.
+
+Every `dmm_950` figure below is from run f01 (`runs/f01-first-build-950.rst`, flow of 291f3ae with
+the clock leaf step of the setup ECO) on a development build, with sign-off's figures from its
+`signoff run`, not from a release run. The `dmm` column is release 1.2's (= r09).
+
+| Target | Specification | `dmm` (release 1.2, = r09) | `dmm_950` (f01) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed; the lock read N/A in the copy it ran in) |
+| Core clock, setup at SS 0.63 V 100 C | 1176 ps (`dmm`), 1052 ps (`dmm_950`), WNS >= 0 | +11.5 ps | +1.16 ps |
+| Hold, every mode and corner | no violation | +4.5 ps at FF, +11.0 at TT, +17.2 at SS | +3.6 ps at FF, +11.3 at TT, +3.2 at SS |
+| Port budgets | 45%, 40% and 45% of the period outside (step bus, responses, status) | met (sign-off) | met (sign-off): 473, 421 and 473 ps |
+| Outline, pins, pin order | `dmm`'s exactly | die 380.16 x 77.76 um | unchanged (sign-off frozen: 0 changes) |
+| Equivalence | frozen RTL | pass | pass with the frozen RTL's synthesis |
+| Read latency, rate, drain | 5 clocks, 2 reads and 1 write per clock, within 256 clocks | 5, 2.0 and 1.0, 178 clocks | the same bench and RTL: 5, 2.0 and 1.0, 178 clocks |
+| Standard cells | about 48,000 of the function, within 96,000 | 54,544 in the final netlist | 56,807 in the final netlist (48,048 synthesized, the same netlist as `dmm`'s) |
+| VT mix | SLVT at most 25% | 99.5% LVT, 0.5% SLVT | 94.5% LVT, 5.5% SLVT (`make vt-share-950`) |
+| Utilization | stated against `dmm`'s 53.2% final | 53.2% | 54.2% (`make utilization-950`) |
+| Clock skew over every register | at most 80 ps | 29.9 ps at SS, 37.1 at FF | 54.9 ps at SS, 53.6 at FF, both modes (`make skew-950`) |
+| Clock slew at register pins | at most 60 ps at TT | 40.0 ps | 34.8 ps |
+| Static IR drop | 3% per rail, 3.36 and 1.68 mW per bank and buffer (`dmm_950`) | 2.12% | 2.37% VDD, 2.07% VSS |
+| Power at the workload | | 98.4 mW at 1.176 ns (estimate) | 110.3 mW at 1.052 ns (estimate) |
+| Spare cells | the base's plan, 1 to 2% | 561 (1.03%), farthest cell 24.8 um | 561 (0.99%), farthest cell 25.1 um: missed, listed in `signoff/pending` |
+| Detailed route | no marker | 0 after six passes | 0 after six passes (router), 0 (sign-off) |
+| DRC, LVS | clean | pass | pass |
+| Scan shift, four-state reset | every chain, no unknown control output | pass | pass (8 chains of 573 to 574 flops) |
+
+The setup margin of `dmm_950` is thin (+1.16 ps at SS), as is its hold at FF (+3.6 ps), and its
+routed tree spreads by 55 ps against 30 ps in `dmm`. The spare check misses: with the base's 40 um
+between groups the 561 spares are 0.99% of the grade's larger netlist. The flow now spaces the
+grade's groups 36 um apart (`DMM_SPARE_COLUMN_UM`), which gives 646 spares, 1.24% at placement;
+that change has no full run yet.
+
+## Changes since release 1.2
+
+- The I/O ECO's route stop is removed at its cause (run e11, design review row H1): the base's
+  router had split two clock wires that the ECO keeps exactly on a global-route grid line over a
+  clock gate's pin, so a routing box that ended on that line found no access point. The ECO now
+  routes such clock nets again before its route, which runs once: 0 markers after eight passes,
+  SIGNOFF PASS for `dmm_eco`, 663 instances changed, on 7 threads (`ECO_CORES`).
+- Every detailed route stops on the router's own final count (row H2): `flow/route_markers.py`
+  fails unless a session's log holds one finished route whose last count is 0 and agrees with its
+  report. It judges the base's route, each session of the hold stages, `dmm_meco`'s held route and
+  the I/O ECO, and it failed as it should on the release's carried-over 3,049 markers, on two
+  routes in one session, on a report that disagrees and on a missing log (`make
+  selftest-route-count` plants a count of 3). The hold stage's fallback route retries in a session
+  of its own from the database written before it.
+- The 286 and 398 markers of the router's rule engine run alone are tile-edge effects of the
+  global-route grid: none is found on all of three grid offsets (row H3).
+- `make spares` checks the spare cells on the final database (reach of 25 um and 1 to 2% of the
+  cells); it is one of the own checks.
+- `make signoff` also builds `dmm_950`, whose flow runs beside `dmm_meco` and `dmm_eco` once the
+  base's flow has ended, and starts every level's views, sign-off and own checks when all flows
+  have ended, at 4 jobs each.
 
 ## Release 1.2
 
@@ -208,7 +282,8 @@ The test command, which CI runs on every landing, is:
 
 It checks the lock, regenerates the test cases and compares them, runs the bench, coverage and
 mutants, makes the patched copy of the sources and runs its bench, runs the flow through global
-placement, runs `signoff run --early` of `dmm`, `dmm_meco` and `dmm_eco` on that database, and
+placement, runs `signoff run --early` of `dmm`, `dmm_meco` and `dmm_eco` on that database,
+synthesizes `dmm_950` beside the function checks and runs its early sign-off on that netlist, and
 holds the placed design to the floorplan and scan rules. It needs the Debian package `patch`,
 which it installs where missing.
 
@@ -231,7 +306,10 @@ Other targets:
 | `make meco-synth` | Synthesis of the patched copy, which equivalence compares `dmm_meco` and `dmm_eco` with |
 | `make meco` | The metal-only revision `dmm_meco` from the base's final database, under `build/meco`, with its layout pictures |
 | `make views-meco`, `make signoff-dmm-meco`, `make meco-scan-shift meco-xstate-gates meco-skew meco-utilization meco-vt-share` | Its hand-off views under `build/views/dmm_meco`, its sign-off run and its own checks |
-| `make signoff` | Every revision from a clean checkout: the base to GDS, `dmm_meco` on it, the I/O ECO on that, the views of each, `signoff run` on `dmm`, `dmm_meco` and `dmm_eco` and the own checks, ending in a count of passed and failed steps |
+| `make STAGE-950`, such as `make finish-950`, `make signoff-dmm-950`, `make views-950`, `make skew-950` | Any target of `dmm` at the level `dmm_950`, in `build/flow_950`, `build/signoff/dmm_950`, `build/views/dmm_950` and `build/checks/dmm_950` |
+| `make spares`, `make spares-selftest` | The spare check on the final database, and its run on a copy with every second group deleted, which it must fail |
+| `make route-count`, `make selftest-route-count` | The router's final count of the base's detailed route, and its run on a log with the count set to 3 |
+| `make signoff` | Every level from a clean checkout: the base to GDS, then `dmm_950` beside `dmm_meco` on the base and the I/O ECO on that, the views of each, `signoff run` on `dmm`, `dmm_meco`, `dmm_eco` and `dmm_950` and the own checks of each, ending in a count of passed and failed steps |
 
 ## Documents
 
