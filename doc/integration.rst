@@ -309,7 +309,9 @@ The power of ``dmm_950`` is sign-off's figure for the bench's workload run at 1.
 mode ``func``. Like every power figure of the block it is an estimate, since the SRAMs have
 typical-only views and their power is the specification's per-macro figure scaled by 950/850.
 The ``dmm_950`` figures are from run f01 on a development build, not yet from a release run, and
-its spare cells miss the 1% floor of the plan in that run (0.99%).
+its spare cells miss the 1% floor of the plan in that run (0.99%). Run f02, with the spare groups
+36 um apart, meets the spare plan (1.14%) but misses the slew limit at FF on one net, so the
+grade is not yet signed off at the committed flow.
 
 Open items
 ----------

@@ -10,7 +10,8 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_final_r09.png`` the final layout of r09 (and of ``dmm`` in release 1.2),
 ``dmm_meco_change_m02.png`` the cells and wires of m02's metal-only change on it (and of
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
-release 1.2, and ``dmm_950_final_f01.png`` the final layout of run f01 of the 950 MHz grade. The
+release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
+and f02 of the 950 MHz grade. The
 ``dmm_950`` rows of ``signoff.csv`` are those of f01's sign-off run on its development build, not
 of a release run. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
@@ -273,6 +274,16 @@ The 950 MHz grade (``dmm_950``) has runs named f00 and on, with the columns of t
      - 0
      - 0 after six passes
      - 7,526 final (sign-off)
+   * - `f02 <f02-spares-at-36um.rst>`_
+     - 1ba135b
+     - GDS and whole sign-off run on a development build, spare groups 36 um apart: the spare
+       check passes (1.14%, 24.1 um); SIGNOFF FAIL on slew at FF (31 pins of one net, 0.332 ns)
+     - +1.8 (setup ECO)
+     - 0
+     - +2.2 at FF (hold plans)
+     - 0
+     - 0 after six passes; the hold stage's held route 0 in two sessions
+     - 
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires

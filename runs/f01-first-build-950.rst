@@ -177,6 +177,11 @@ The own checks ran on the same database and netlist with ``make CHECK-950``.
      - 561, 1.03%, farthest cell 24.8 um
      - FAIL: 561, 0.99% of 56,807, farthest cell 25.1 um (at most 25)
 
+``make signoff-views-950`` then wrote the grade's hand-off views from the same database in 9.3
+minutes under ``build/views/dmm_950``: GDS, LEF, netlist, pin order, SPEF at three corners,
+Liberty for both modes at three corners, both SDCs, and the SRAM power assumed for the IR
+analysis (3.36 mW for each of the 8 banks and 1.68 mW for each of the 6 buffers, 36.96 mW).
+
 The sign-off run's power check needs the workload at the level's own period, so
 ``signoff/dmm_950.toml`` gives the workload ``+period_ns=1.052`` (the first run read 1.176 ns from
 ``design.json`` and failed power and IR on it).

@@ -18,7 +18,8 @@ Three revisions ship in release 1.2, each built by `make signoff` from the one b
 
 A fourth level, `dmm_950`, is the grade for the chip's 950 MHz processor clusters: the frozen RTL
 built again by the same flow at 1052 ps, with `dmm`'s outline, pins and pin order, as a drop-in
-(section Speed grade dmm_950). It is not in a release yet.
+(section Speed grade dmm_950). It is not in a release yet, and not signed off at the committed flow (section Speed grade
+dmm_950).
 
 | Base revision `dmm` (release 1.2, = r09) | Change of `dmm_meco` (release 1.2, = m02) | ECO revision `dmm_eco` (release 1.2) |
 |---|---|---|
@@ -116,16 +117,20 @@ the clock leaf step of the setup ECO) on a development build, with sign-off's fi
 | Clock slew at register pins | at most 60 ps at TT | 40.0 ps | 34.8 ps |
 | Static IR drop | 3% per rail, 3.36 and 1.68 mW per bank and buffer (`dmm_950`) | 2.12% | 2.37% VDD, 2.07% VSS |
 | Power at the workload | | 98.4 mW at 1.176 ns (estimate) | 110.3 mW at 1.052 ns (estimate) |
-| Spare cells | the base's plan, 1 to 2% | 561 (1.03%), farthest cell 24.8 um | 561 (0.99%), farthest cell 25.1 um: missed, listed in `signoff/pending` |
+| Spare cells | the base's plan, 1 to 2% | 561 (1.03%), farthest cell 24.8 um | 561 (0.99%), farthest cell 25.1 um: missed, listed in `signoff/pending` (f02: 646, 1.14%, 24.1 um) |
 | Detailed route | no marker | 0 after six passes | 0 after six passes (router), 0 (sign-off) |
 | DRC, LVS | clean | pass | pass |
 | Scan shift, four-state reset | every chain, no unknown control output | pass | pass (8 chains of 573 to 574 flops) |
 
 The setup margin of `dmm_950` is thin (+1.16 ps at SS), as is its hold at FF (+3.6 ps), and its
-routed tree spreads by 55 ps against 30 ps in `dmm`. The spare check misses: with the base's 40 um
-between groups the 561 spares are 0.99% of the grade's larger netlist. The flow now spaces the
-grade's groups 36 um apart (`DMM_SPARE_COLUMN_UM`), which gives 646 spares, 1.24% at placement;
-that change has no full run yet.
+routed tree spreads by 55 ps against 30 ps in `dmm`. The spare check misses on f01: with the
+base's 40 um between groups the 561 spares are 0.99% of the grade's larger netlist. The flow as
+committed spaces the grade's groups 36 um apart (`DMM_SPARE_COLUMN_UM`), and run f02
+(`runs/f02-spares-at-36um.rst`, flow of 1ba135b) built the grade so: its spare check passes (646
+spares, 1.14%, farthest cell 24.1 um), setup is +1.8 ps at SS after the setup ECO and the own
+checks pass, but sign-off fails its slew check at FF, with 31 pins of one net at up to 0.332 ns
+against 0.32 ns. So the grade is not signed off at the committed flow, and both misses stand in
+`signoff/pending`: the spares of f01 and the slew of f02.
 
 ## Changes since release 1.2
 
