@@ -241,7 +241,8 @@ requirements' I/O ECO, which keeps the frozen function; the one difference is `s
 and the integration notes state it.
 
 CI passed on b8e7c82 (11 of 11 steps, 1,333 s) and on 3d069a6 (11 of 11, 1,160 s), on clean
-clones with an empty HOME; later commits change documents only. Release 1.1 stays buildable at
+clones with an empty HOME. With the grade's steps, CI passed on 1ba135b and e5b08b0 (13 of 13,
+1,250 and 1,276 s). Release 1.1 stays buildable at
 1ffab6a, with its figures in `runs/release-1.1.rst` and in the README at that commit.
 
 ## Release 1.1
