@@ -105,6 +105,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Slew on the routed database
+# In run f02 one net, a BUFx10 to 93 loads 20 um away, ended at 0.332 ns of slew at FF after
+# routing, over the kit's 0.32 ns limit, where design repair at global route had left it under its
+# 10% margin on the estimate. For dmm_950 the hold stage on the routed database
+# (flow/hold_fix.tcl) buffers every signal net with a pin over 0.310 ns of extracted slew and
+# routes the buffer with the delay cells. The stage's extraction read that net's slew as sign-off
+# did (0.332 ns in both), and only the setup ECO's swaps come after it, so the figure keeps 3% of
+# the limit. At 0.288 ns, 10% under the limit, two more nets were buffered in a trial on f02's
+# routed database (run f03), and the held route of their pins had not converged after its four
+# sessions.
+ifeq ($(DMM_LEVEL),dmm_950)
+export DMM_SLEW_REPAIR_PS = 310
+export DMM_SLEW_REPAIR_CELL = BUFx10_ASAP7_75t_L
+endif
+
 # Finish
 # Setup ECO on the routed database before the final report: LVT to SLVT swaps in place, which
 # leave placement and routing as they are. A session of its own extracts the routed database and

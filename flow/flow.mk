@@ -242,7 +242,7 @@ HOLD_CHECK = awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END {
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
 $(FLOW_RESULTS)/5_4_clock_hold.txt: $(FLOW_RESULTS)/5_4_clock.odb flow/hold_extract.tcl flow/hold_plan.tcl \
-		$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(HOLD_SETTINGS)
+		$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(HOLD_SETTINGS) $(FLOW_SETTINGS)/Slew_on_the_routed_database.txt
 	$(call HOLD_PLAN,5_4_clock,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_clock_hold.txt flow/hold_fix.tcl flow/route_held.tcl \

@@ -40,7 +40,41 @@ foreach list_file $::env(HOLD_LISTS) {
 set endpoints [lsort -unique [lmap key [dict keys $needed] {lindex $key 0}]]
 puts "HOLD endpoints_below_margin [llength $endpoints]"
 
-if {![llength $endpoints]} {
+# Slew on the routed database
+# With DMM_SLEW_REPAIR_PS set (dmm_950), every input pin whose extracted slew, the worst over both
+# corners, is above that figure is found here, by net. The extraction of this stage gave the same
+# slew as sign-off's on the one net that failed it in run f02 (0.332 ns at FF, against the kit's
+# 0.32 ns limit), where design repair at global route, with its 10% margin on the estimate, had
+# left it. Each such net gets one buffer at the mean location of its pins over the figure, which
+# then drive only that buffer's short net; the buffer is placed and routed with the delay cells.
+# Clock nets are not changed here: a clock pin over the figure is printed and left to sign-off.
+set slew_nets [dict create]
+if {[info exists ::env(DMM_SLEW_REPAIR_PS)] && $::env(DMM_SLEW_REPAIR_PS) ne ""} {
+  set slew_limit $::env(DMM_SLEW_REPAIR_PS)
+  set slew_pins 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+      continue
+    }
+    incr slew_pins
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      error "HOLD: [get_full_name $pin] is over the slew figure and has no net"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      puts [format "HOLD slew clock pin %s %.1f ps left as it is" [get_full_name $pin] $slew]
+      continue
+    }
+    dict lappend slew_nets [$net getName] [get_full_name $pin]
+  }
+  puts [format "HOLD slew_over_ps %s pins %d nets %d" $slew_limit $slew_pins [dict size $slew_nets]]
+}
+
+if {![llength $endpoints] && ![dict size $slew_nets]} {
   puts "HOLD nothing to repair: no endpoint below the margin of $margin ps, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -81,6 +115,45 @@ set cell [lindex [get_lib_cells */$::env(HOLD_CELL)] 0]
 set inserted {}
 set touched [dict create]
 set index 0
+
+# Slew buffers, ahead of the delay cells: they only add delay on the paths through them
+if {[dict size $slew_nets]} {
+  set slew_cell [lindex [get_lib_cells */$::env(DMM_SLEW_REPAIR_CELL)] 0]
+  if {$slew_cell eq ""} {
+    error "HOLD: no slew buffer cell $::env(DMM_SLEW_REPAIR_CELL)"
+  }
+}
+dict for {net_name pin_names} $slew_nets {
+  set pins [get_pins $pin_names]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "HOLD: [get_full_name $pin] has no shape to place a slew buffer by"
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+  set net [$block findNet $net_name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  dict set touched $net_name 1
+  insert_buffer -buffer_cell $slew_cell -load_pins $pins -location $location \
+    -buffer_name post_route_slew_ -net_name post_route_slew_net_
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  set new_net [$iterm getNet]
+  set name [[[$new_net getFirstOutput] getInst] getName]
+  lappend inserted $name
+  dict set touched [$new_net getName] 1
+  puts [format "HOLD slew net %s loads %d moved %d to %s %s at %.1f %.1f" $net_name $loads \
+    [llength $pins] $name [$new_net getName] {*}$location]
+}
 foreach pin_name $endpoints {
   set pin [get_pins $pin_name]
   if {$pin eq ""} {
