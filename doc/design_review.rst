@@ -659,7 +659,10 @@ arrivals are f00's late launch divided by 1.05 and its early capture divided by 
      - The budgets give the split. A shallower tree gains at most the OCV part. Bringing the S0
        and S1 registers to their captures' arrival recovers 15 to 27 ps before any lead, so the
        lead of row G1 is counted from nominal arrivals.
-     - Open: the split is not yet in the budgets, and the family report was not run on f01.
+     - The specification, section 950 MHz budgets, gives the split for f00 and for the grade's
+       routed database of run f03 (``scripts/path_families.py``, columns ``nom`` and ``OCV``):
+       OCV 7.6 to 21.6 ps, nominal skew -11.3 to -35.5 ps on the families' worst paths at SS.
+       Neither the lead nor a shallower tree was needed.
    * - G5
      - Lever 5 puts the copy-2 macros beside the drain picker, 73 um east of copy 2 of epoch 0
        at x = 134 um, so at about x = 207 um in the centre gap. A pair with its pin channel is

@@ -722,9 +722,68 @@ Every failing path is inside the core. The strip-long wires are the common cost:
 wire take 54 to 62% of the worst paths of the coalescing loop, the read hit and the buffer
 write address. The broadcasts of the S1 addresses run at 1.3 to 1.9 ps per um (262 ps from
 x = 231 to 36 um for ``write_phys_s1[8]``), against the 0.5 ps per um of buffered M5 in
-`Timing budgets`_, because the loads of 256 entries hang on them along the way. The clock adds
-13 to 47 ps of OCV on every path, since the launch and capture branches part after 130 to
-330 ps of a tree of about 410 ps.
+`Timing budgets`_, because the loads of 256 entries hang on them along the way. The clock costs
+13 to 47 ps on the worst path of every family, but only part of that is OCV. The derates act on
+the launch and capture branches below their common part, whose pessimism the timer removes, and
+``scripts/path_families.py`` splits each family's worst path into the tree's nominal skew (the
+launch over the late derate of 1.05, the capture over the early one of 0.95) and what OCV takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Family, worst path at SS
+     - f00 nominal skew (ps)
+     - f00 OCV (ps)
+     - f03 nominal skew (ps)
+     - f03 OCV (ps)
+   * - Candidate refill
+     - -7.5
+     - 5.2
+     - -35.5
+     - 21.2
+   * - Coalescing loop
+     - -21.1
+     - 12.6
+     - -33.1
+     - 20.6
+   * - Read hit and buffer address
+     - -24.0
+     - 12.2
+     - -19.9
+     - 12.2
+   * - Entry counters
+     - -13.8
+     - 20.8
+     - -11.3
+     - 21.6
+   * - Buffer write address
+     - -26.5
+     - 8.3
+     - -32.8
+     - 7.6
+   * - Drain pick
+     - -22.1
+     - 20.1
+     - -19.0
+     - 20.8
+   * - Address map
+     - -16.2
+     - 19.6
+     - -19.1
+     - 20.4
+   * - Bank address
+     - -22.5
+     - 12.5
+     - -19.8
+     - 13.4
+
+A negative nominal skew is a launch register clocked after its capture: the S0 and S1 registers
+that launch these paths sit 11 to 36 ps late on the tree, in f00 on ``dmm``'s database and in the
+grade's routed database of run f03 alike. OCV takes 5 to 22 ps, since the branches part after 130
+to 330 ps of a tree of about 410 ps, and a shallower tree could gain only that part. Clocking the
+launch registers at their captures' arrival would recover the nominal part, so the lead of lever
+3 counts from nominal arrivals. The grade closed without either (run f01 and the builds after it).
 
 The levers are taken in this order, and each build is timed by family before the next:
 
@@ -756,6 +815,13 @@ SLVT. The setup ECO of the grade therefore may also swap the clock leaf of a fai
 register to SLVT, which clocks that leaf's registers a few ps earlier, if the endpoint gains and
 hold at FF keeps its floor. One such swap took f01 to +1.2 ps. The grade's final netlist has 5.5%
 SLVT cells.
+
+Design repair keeps slews 10% under the kit's 0.32 ns limit on the estimated wires, and one net
+of run f02, a bank select driven 20 um to 93 loads, still ended at 0.332 ns at FF after routing.
+The grade's hold stage on the routed database therefore also buffers every signal net with a pin
+over 0.310 ns of extracted slew, at the mean place of those pins, and routes the buffer with the
+delay cells. In run f03 that was the one net: its worst pin went from 0.332 to 0.177 ns, the
+buffer's own 40 loads read 0.030 ns, and the block's worst pin at FF is 0.304 ns on another net.
 
 The targets that sign-off does not measure are held by the project's own checks on the grade's
 final database and netlist, as for ``dmm``: skew over every register at SS and FF in both modes,

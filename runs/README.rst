@@ -284,6 +284,16 @@ The 950 MHz grade (``dmm_950``) has runs named f00 and on, with the columns of t
      - 0
      - 0 after six passes; the hold stage's held route 0 in two sessions
      - 
+   * - `f03 <f03-slew-repair.rst>`_
+     - 35fd6c0
+     - f02's routed database from the clock balance on, with the slew step in the hold stage (one
+       net buffered); whole sign-off run: every check passes but the stale pending row of f02
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - +2.2 at FF (sign-off)
+     - 0 (f02's)
+     - 0 (sign-off); the hold stage's held route 0 in two sessions
+     - 7,518 final (sign-off)
 
 The metal-only revision (``dmm_meco``) has runs named m01 and on. The last columns give the
 touched nets, the layers of their new wires and the markers of the rule check on the copied wires

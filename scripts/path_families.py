@@ -207,6 +207,8 @@ def main():
     parser.add_argument("check", choices=["setup", "hold"])
     parser.add_argument("corner", choices=["SS", "FF"])
     parser.add_argument("--libs", action="store_true", help="estimate an SLVT swap of each worst path")
+    parser.add_argument("--late", type=float, default=1.05, help="late clock derate of the SDC (default 1.05)")
+    parser.add_argument("--early", type=float, default=0.95, help="early clock derate of the SDC (default 0.95)")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -260,21 +262,40 @@ def main():
 
     columns = ["family", "below", "worst_ps", "tns_ps", "cells_to_swap", "arrival_ps", "cell_ps", "wire_ps",
                "outside_ps", "levels", "buffers", "buffer_ps", "vt_R", "vt_L", "vt_SL", "x_start_um", "x_end_um", "x_length_um",
-               "y_length_um", "launch_ps", "capture_ps", "crpr_ps", "skew_ps", "slvt_saving_ps", "startpoint", "endpoint"]
+               "y_length_um", "launch_ps", "capture_ps", "crpr_ps", "skew_ps", "nominal_skew_ps", "ocv_ps", "slvt_saving_ps",
+               "startpoint", "endpoint"]
     table = out / f"families_{stem}.tsv"
     listing = out / f"families_{stem}_paths.txt"
     with open(table, "w") as handle, open(listing, "w") as paths:
         handle.write("\t".join(columns) + "\n")
         for name, below, slack, tns, cells in rows:
             path = worst[name]
-            skew = None
+            # The skew that the path sees, split into the tree's nominal skew and what OCV takes.
+            # The whole clock path carries the SDC's derates, so the nominal arrivals are the
+            # launch over the late derate and the capture over the early one; OCV takes the
+            # difference on both sides less the pessimism removed on their common part. A port's
+            # clock is the SDC's budget, not a derated branch of the tree, so a port path has no split.
+            # For setup the launch is late and the capture early, and a negative skew costs slack;
+            # for hold the launch is early and the capture late, and a positive skew costs slack
+            # (the timer's pessimism removal is negative there). OCV is what the derates cost.
+            skew = nominal = ocv = None
             if path["launch"] is not None and path["capture"] is not None:
                 skew = path["capture"] + path["crpr"] - path["launch"]
+                if "/" in path["start"] and "/" in path["end"]:
+                    if args.check == "setup":
+                        nominal = path["capture"] / args.early - path["launch"] / args.late
+                        ocv = nominal - skew
+                    else:
+                        nominal = path["capture"] / args.late - path["launch"] / args.early
+                        ocv = skew - nominal
             path["skew"] = skew
+            path["nominal_skew"] = nominal
+            path["ocv"] = ocv
             values = [name, below, slack, tns, cells, path["arrival"], path["cell"], path["wire"], path["outside"],
                       path["levels"], path["buffers"], path["buffer_delay"], path["vt"]["R"], path["vt"]["L"], path["vt"]["SL"],
                       path["x_start"], path["x_end"], path["x_length"], path["y_length"], path["launch"],
-                      path["capture"], path["crpr"], skew, path.get("slvt_saving"), path["start"], path["end"]]
+                      path["capture"], path["crpr"], skew, nominal, ocv, path.get("slvt_saving"), path["start"],
+                      path["end"]]
             handle.write("\t".join("-" if v is None else f"{v:.1f}" if isinstance(v, float) else str(v)
                                    for v in values) + "\n")
 
@@ -296,7 +317,7 @@ def main():
     print(f"{args.check} {args.corner} at {period:.0f} ps: worst {float(summary['worst_ps']):.1f} ps, "
           f"TNS {float(summary['tns_ps']):.1f} ps, {summary['failing']} failing endpoints")
     print(f"{'family':28} {limit:>11} {'worst':>7} {'TNS':>8} {'cells':>6} {'cell':>5} {'wire':>5} {'lvl':>4} "
-          f"{'buf':>4} {'buf ps':>6} {'R/L/SL':>7} {'x0':>6} {'x1':>6} {'x len':>6} {'launch':>7} {'capt':>7} {'skew':>6} {'SLVT':>6}")
+          f"{'buf':>4} {'buf ps':>6} {'R/L/SL':>7} {'x0':>6} {'x1':>6} {'x len':>6} {'launch':>7} {'capt':>7} {'skew':>6} {'nom':>6} {'OCV':>5} {'SLVT':>6}")
     blank = lambda value: "-" if value is None else f"{value:.1f}"
     for name, below, slack, tns, cells in rows:
         path = worst[name]
@@ -304,7 +325,8 @@ def main():
         print(f"{name:28} {below:11d} {slack:7.1f} {tns:8.0f} {cells:6d} {path['cell']:5.0f} {path['wire']:5.0f} "
               f"{path['levels']:4d} {path['buffers']:4d} {path['buffer_delay']:6.0f} {vt:>7} {path['x_start']:6.1f} {path['x_end']:6.1f} "
               f"{path['x_length']:6.1f} {blank(path['launch']):>7} {blank(path['capture']):>7} "
-              f"{blank(path['skew']):>6} {blank(path.get('slvt_saving')):>6}")
+              f"{blank(path['skew']):>6} {blank(path['nominal_skew']):>6} {blank(path['ocv']):>5} "
+              f"{blank(path.get('slvt_saving')):>6}")
     if args.libs:
         print("SLVT/LVT delay ratio at the paths' own slew and load: " +
               ", ".join(f"{cell} {ratio:.2f}" for cell, ratio in sorted(ratios.items())))
