@@ -83,7 +83,11 @@ with 28 checks passed and one failed::
             fail pending/slew/*: nothing fails under the pending row dmm_950:electrical:slew/*: remove the row
 
 So nothing in the layout failed: the row named a miss that is gone. With the row removed,
-``signoff run ... --only electrical,slack`` passed both groups (13 of 13 and 36 of 36 items). At
+``signoff run ... --only electrical,slack`` passed both groups (13 of 13 and 36 of 36 items), and
+a whole ``signoff run`` of the same database in its own folder ended in ``SIGNOFF PASS dmm_950: 29
+passed; not applicable: lock, antenna, rebuilt, levels, faults`` (the lock is not applicable in a
+copy) after 37 minutes at 4 jobs, beside the release run. Its memory was sampled every 5 seconds:
+the sign-off command and its tools held at most 15.1 GB together. At
 FF the repaired net's worst pin went from 0.332 to 0.177 ns, the buffer's net of 40 loads reads
 0.030 ns, and the block's worst pin is 0.304 ns on ``net23414``, which the 0.310 ns figure left
 alone. The row was removed from ``signoff/pending`` (eb6f7b3), since a stale row fails sign-off.
@@ -97,7 +101,7 @@ alone. The row was removed from ``signoff/pending`` (eb6f7b3), since a stale row
      - f03
    * - Sign-off
      - FAIL on slew at FF (31 pins, 0.332 ns)
-     - every check passes (electrical failed only on the stale pending row)
+     - SIGNOFF PASS, 29 passed (with the stale pending row removed)
    * - Setup at SS, hold at FF, TT and SS
      - +1.85 ps; +2.2, +10.5, +10.9 ps
      - +1.9 ps; +2.2, +10.5, +10.9 ps
