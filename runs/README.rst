@@ -11,9 +11,8 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_meco_change_m02.png`` the cells and wires of m02's metal-only change on it (and of
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
 release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
-and f02 of the 950 MHz grade. The
-``dmm_950`` rows of ``signoff.csv`` are those of f01's sign-off run on its development build, not
-of a release run. Slack is at the slow corner (setup) and the fast corner (hold) in
+and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03). All four levels' rows of ``signoff.csv`` are those that the release run of 1.3 wrote
+(``runs/release-1.3.rst``). Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.

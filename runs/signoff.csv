@@ -18,19 +18,19 @@ dmm,wire_length_um,754167
 dmm_950,bench_drain_clocks,178
 dmm_950,bench_reads_per_clock,2
 dmm_950,bench_writes_per_clock,1
-dmm_950,cell_area_um2,7526.05
+dmm_950,cell_area_um2,7517.7
 dmm_950,core_area_um2,27601.7
 dmm_950,die_area_um2,29561.2
 dmm_950,excepted_endpoints,4
 dmm_950,exceptions,6
-dmm_950,hold_slack_ns,0.003191
+dmm_950,hold_slack_ns,0.002244
 dmm_950,max_delays_ns,1.114
 dmm_950,period_ns,1.052
-dmm_950,power_mw,110.284
-dmm_950,setup_slack_ns,0.00116
+dmm_950,power_mw,110.137
+dmm_950,setup_slack_ns,0.001909
 dmm_950,synth_cells,48034
-dmm_950,timed_endpoints,21688
-dmm_950,wire_length_um,766480
+dmm_950,timed_endpoints,21710
+dmm_950,wire_length_um,765695
 dmm_eco,bench_drain_clocks,178
 dmm_eco,bench_reads_per_clock,2
 dmm_eco,bench_writes_per_clock,1
@@ -39,14 +39,14 @@ dmm_eco,core_area_um2,27601.7
 dmm_eco,die_area_um2,29561.2
 dmm_eco,excepted_endpoints,4
 dmm_eco,exceptions,6
-dmm_eco,hold_slack_ns,0.002276
+dmm_eco,hold_slack_ns,0.002342
 dmm_eco,max_delays_ns,0.588
 dmm_eco,period_ns,1.176
-dmm_eco,power_mw,99.2515
-dmm_eco,setup_slack_ns,0.001821
+dmm_eco,power_mw,99.2521
+dmm_eco,setup_slack_ns,0.001694
 dmm_eco,synth_cells,48308
 dmm_eco,timed_endpoints,21666
-dmm_eco,wire_length_um,779926
+dmm_eco,wire_length_um,779976
 dmm_meco,bench_drain_clocks,178
 dmm_meco,bench_reads_per_clock,2
 dmm_meco,bench_writes_per_clock,1

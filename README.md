@@ -18,8 +18,9 @@ Three revisions ship in release 1.2, each built by `make signoff` from the one b
 
 A fourth level, `dmm_950`, is the grade for the chip's 950 MHz processor clusters: the frozen RTL
 built again by the same flow at 1052 ps, with `dmm`'s outline, pins and pin order, as a drop-in
-(section Speed grade dmm_950). It is not in a release yet, and not signed off at the committed flow (section Speed grade
-dmm_950).
+(section Speed grade dmm_950). All four levels are signed off in release 1.3 (commit eb6f7b3,
+section Release 1.3): SIGNOFF PASS for `dmm`, `dmm_meco`, `dmm_eco` and `dmm_950`, with every own
+check passing.
 
 | Base revision `dmm` (release 1.2, = r09) | Change of `dmm_meco` (release 1.2, = m02) | ECO revision `dmm_eco` (release 1.2) |
 |---|---|---|
@@ -129,10 +130,15 @@ committed spaces the grade's groups 36 um apart (`DMM_SPARE_COLUMN_UM`), and run
 (`runs/f02-spares-at-36um.rst`, flow of 1ba135b) built the grade so: its spare check passes (646
 spares, 1.14%, farthest cell 24.1 um), setup is +1.8 ps at SS after the setup ECO and the own
 checks pass, but sign-off fails its slew check at FF, with 31 pins of one net at up to 0.332 ns
-against 0.32 ns. So the grade is not signed off at the committed flow, and both misses stand in
-`signoff/pending`: the spares of f01 and the slew of f02.
+against 0.32 ns. The grade's hold stage now buffers such nets (run f03, `runs/f03-slew-repair.rst`),
+and release 1.3 signs the grade off: SIGNOFF PASS dmm_950 (28 passed), setup +1.9 ps at SS, hold
++2.2 ps at FF, +10.5 at TT, +10.9 at SS, worst slew at FF 0.304 ns, skew 47.1 ps at SS and 46.6 ps
+at FF, 56,702 cells with 6.0% SLVT, utilization 54.1%, IR drop 2.37%, 110.1 mW at the workload
+(estimate), spares 646 (1.14%, 24.1 um), its final netlist and DEF byte for byte those of f03
+(`runs/release-1.3.rst`). `signoff/pending` is empty. The table above is f01's, kept for the
+record; the picture of release 1.3's `dmm_950` is `runs/dmm_950_final_1.3.png`.
 
-## Changes since release 1.2
+## Changes in release 1.3
 
 - The I/O ECO's route stop is removed at its cause (run e11, design review row H1): the base's
   router had split two clock wires that the ECO keeps exactly on a global-route grid line over a
@@ -153,6 +159,40 @@ against 0.32 ns. So the grade is not signed off at the committed flow, and both 
 - `make signoff` also builds `dmm_950`, whose flow runs beside `dmm_meco` and `dmm_eco` once the
   base's flow has ended, and starts every level's views, sign-off and own checks when all flows
   have ended, at 4 jobs each.
+- The hold stage of `dmm_950` also repairs slew on the routed database (run f03): every signal
+  net with a pin over 0.310 ns of extracted slew, the worst of both corners, gets a buffer at the
+  mean place of those pins, routed with the delay cells. On f02's routed database it buffered the
+  one net that failed sign-off (0.332 to 0.177 ns at FF), the held route converged in two
+  sessions, and sign-off passed every check. At 0.288 ns it took two more nets and the held route
+  did not converge, so the figure keeps 3% of the 0.32 ns limit. `dmm`, `dmm_meco` and `dmm_eco`
+  do not set it.
+- `scripts/path_families.py` splits each family's skew into the tree's nominal skew and what OCV
+  takes, and the specification's 950 MHz budgets give the split for f00 and f03 (review row G4).
+
+## Release 1.3
+
+Release 1.3 is commit eb6f7b3, with four levels. `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone at that commit, with `build/` a link to an empty folder, built the base to GDS, then
+`dmm_950` beside `dmm_meco` and the I/O ECO, and the views, sign-off run and own checks of all four,
+in about 280 minutes (against 5 hours allowed): 39 steps passed, 0 failed, SIGNOFF PASS for `dmm`
+(27 checks passed), `dmm_meco` (28), `dmm_eco` (28) and `dmm_950` (28). `dmm` and `dmm_meco` are
+byte for byte those of release 1.2, so their figures above stand. `dmm_eco` was routed once by the
+fixed I/O ECO (0 markers after 8 passes): setup +1.7 ps at SS, hold +2.3 ps at FF, 663 instances
+changed, skew 39.9 / 37.4 ps. `dmm_950`'s figures are in section Speed grade dmm_950. The rows of
+`runs/signoff.csv` are those that run recorded; stage times and the run's memory are in
+`runs/release-1.3.rst`.
+
+Weaknesses and open items of release 1.3:
+
+- The step phase starts every level's steps at once. It peaked at 47.6 GB of memory and 9.1 GB of
+  swap, on a swap file added to the machine for the run; without swap it does not fit the
+  machine's 47 GB. The steps need a bound on how many run at once.
+- Margins of `dmm_950` are thin: setup +1.9 ps at SS, hold +2.2 ps at FF.
+- Review row G3 is open in part: repair still takes 24 flops, latches or clock gates of
+  `dmm_950` to SLVT.
+- The SRAMs have typical-only views, so timing and power through them are estimates.
+- `dmm_eco` is equivalent to the patched RTL; a chip that keeps the frozen function with the
+  responses on the east third takes release 1.1's `dmm_eco` (integration notes).
 
 ## Release 1.2
 
