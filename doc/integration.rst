@@ -6,7 +6,7 @@ strip of aspect ratio 5:1 with the cluster on its north edge and the operand net
 edge. The outline is fixed at RTL freeze: the die is 380.16 x 77.76 um (29,561 um2) with a core
 of 375.84 x 73.44 um (run r04), and the LEF gives it.
 
-Three revisions ship in release 1.2. The base revision ``dmm`` has the read responses on the
+Three revisions ship in release 1.2, and release 1.3 adds the grade ``dmm_950``. The base revision ``dmm`` has the read responses on the
 west third of the south edge. The metal-only revision ``dmm_meco`` is the base with the held
 ``stat_overrun`` (see `Release 1.2`_), made of spare cells and metal only: only M1 to M4 and the
 vias V1 to V3 differ from ``dmm``. The ECO revision ``dmm_eco`` is built on ``dmm_meco``: it moves
@@ -308,10 +308,10 @@ outside the block.
 The power of ``dmm_950`` is sign-off's figure for the bench's workload run at 1.052 ns, at TT in
 mode ``func``. Like every power figure of the block it is an estimate, since the SRAMs have
 typical-only views and their power is the specification's per-macro figure scaled by 950/850.
-The ``dmm_950`` figures are from run f01 on a development build, not yet from a release run, and
-its spare cells miss the 1% floor of the plan in that run (0.99%). Run f02, with the spare groups
-36 um apart, meets the spare plan (1.14%) but misses the slew limit at FF on one net, so the
-grade is not yet signed off at the committed flow.
+The table's ``dmm_950`` figures are from run f01 on a development build. Release 1.3 (commit
+eb6f7b3) signs off all four levels; its ``dmm_950`` (the same netlist and DEF as run f03) has
+56,702 cells, 6.0% SLVT, skew 47.1 ps at SS, 110.1 mW at the workload (estimate) and 2.37% static
+IR drop, with ``dmm``'s die, pins and pin order (README, section Release 1.3).
 
 Open items
 ----------
