@@ -29,6 +29,7 @@ test:
 
 include flow/flow.mk
 include flow/views.mk
+include flow/pictures.mk
 include flow/signoff.mk
 include scripts/checks.mk
 include eco/meco.mk

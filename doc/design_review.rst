@@ -322,7 +322,7 @@ The last column names the testbench case or the run that covers it.
        the release commit.
      - The clean run at 1b6e130, and the release run of 1.1: ``make signoff`` from an empty build
        folder at 1ffab6a, 266 minutes, 19 passed and 0 failed, SIGNOFF PASS for ``dmm`` and
-       ``dmm_eco`` (README, Release 1.1).
+       ``dmm_eco`` (Releases, section Release 1.1).
    * - F5
      - ``scan_in[2]`` to the scan input of
        ``u_write_stage.epoch[0].u_tags.entry[30].entry_tag[3]$_DFF_P_`` misses hold by 10.0 ps

@@ -311,7 +311,7 @@ typical-only views and their power is the specification's per-macro figure scale
 The table's ``dmm_950`` figures are from run f01 on a development build. Release 1.3 (commit
 eb6f7b3) signs off all four levels; its ``dmm_950`` (the same netlist and DEF as run f03) has
 56,702 cells, 6.0% SLVT, skew 47.1 ps at SS, 110.1 mW at the workload (estimate) and 2.37% static
-IR drop, with ``dmm``'s die, pins and pin order (README, section Release 1.3).
+IR drop, with ``dmm``'s die, pins and pin order (Releases, section Release 1.3).
 
 Open items
 ----------
@@ -397,7 +397,7 @@ Release 1.2
 -----------
 
 Release 1.2 is commit a940326. One ``make signoff`` from an empty build folder built the three
-revisions and ended in SIGNOFF PASS for each, with every own check passing (README, section
+revisions and ended in SIGNOFF PASS for each, with every own check passing (Releases, section
 Release 1.2). It ships three revisions:
 
 .. list-table::

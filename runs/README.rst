@@ -11,7 +11,10 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_meco_change_m02.png`` the cells and wires of m02's metal-only change on it (and of
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
 release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
-and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03). All four levels' rows of ``signoff.csv`` are those that the release run of 1.3 wrote
+and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03).
+``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
+``dmm_950`` with the cells coloured by RTL unit and without the power grid, drawn by ``make
+unit-picture``. All four levels' rows of ``signoff.csv`` are those that the release run of 1.3 wrote
 (``runs/release-1.3.rst``). Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
@@ -329,3 +332,6 @@ an empty build folder, which ended in SIGNOFF PASS for both. `release-1.2 <relea
 records the clean ``make signoff`` of the three revisions at commit a940326, from an empty build
 folder, which ended in SIGNOFF PASS for all three, and the I/O ECO router's report of 3,049
 markers in it.
+`release-1.3 <release-1.3.rst>`_ records the clean ``make signoff`` of the four levels at commit
+eb6f7b3. `Releases <releases.rst>`_ lists every release with its commit, date, outcome and record,
+and keeps what the README said of each.
