@@ -530,6 +530,63 @@ one cell, and the held route converged in two sessions. The repaired database is
 timed again in the same four sessions, and the stage fails if an endpoint misses hold. The setup
 ECO's swaps are found on the repaired database and applied before the final report.
 
+Macro clock gating in revision dmm_lp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``dmm_lp`` saves the clock power of idle macros. The macro's clock pin is charged on every
+edge whether or not the port is enabled, about 2.3 mW a pin at 850 MHz in the macros' typical
+view, while a bank is enabled on 22 to 51% of the clocks of the workload and each buffer port on
+23 to 46%. Each of the 20 macro clock pins therefore gets its own clock gate, enabled by the port's
+own enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 22 34
+
+   * - Macro
+     - Clock pin
+     - Enable pin
+     - Gate
+   * - Bank (``dmm_sram_bank``)
+     - ``clk``
+     - ``ce_in``
+     - ``u_clock_gate.u_icg``
+   * - Buffer (``dmm_sram_buffer``), read port
+     - ``rclk``
+     - ``ren_in``
+     - ``u_read_gate.u_icg``
+   * - Buffer, write port
+     - ``wclk``
+     - ``wen_in``
+     - ``u_write_gate.u_icg``
+
+The RTL change is in the two wrappers only, each gate a ``dmm_clock_gate`` on the wrapper's own
+enable, so the engine's function is the same on every clock. The gate's latch takes the enable
+while the clock is low and the macro took it at the rising edge, so both see the same value. A
+macro behind a closed gate gets no edge, and its read data then holds the last word where the
+macro's model gives an unknown. No logic reads the read data on such a clock, which the wrapper
+proofs and the bench show.
+
+The change is made on the routed database of ``dmm`` (run r09) by a script. Each gate goes
+between the macro's leaf buffer and the clock pin, next to the pin, in the pin channel, and only
+the gates and their tie cells are legalized. The leaf buffer then drives one or two gate inputs
+and the gate drives the 25 fF pin. An ICGx8DC is used: its 34 ps at SS and 16 ps at FF are largely
+offset by the leaf buffer's lighter load, so the macro clocks arrive 16.4 ps later at SS and 6.3
+ps later at FF than in ``dmm`` (plan of run l01). The skew over every register stays under 40 ps
+at SS. An ICGx4 would arrive 34 ps later at SS and 15 ps at FF and leave 71 macro inputs under
+10 ps of hold at FF, against 15 with the ICGx8DC.
+
+The enables now end at the gates, which are clocked earlier than the macros by the gate's delay,
+so they lose about 40 ps of setup. The least is 39 ps at SS, at the write enables of the epoch 0
+buffers. The later macro clock gives the macro inputs that much less hold at FF, and the hold
+stage repairs those under its 2 ps margin on the data side, as in ``dmm``. The paths out of the
+macros lose the same 16 ps and keep at least 336 ps of setup at SS.
+
+The gates' test enables (SE) are tied low, one TIELO cell a macro, unlike the engine's other
+gates, whose SE is on ``scan_en``. The macros are in no scan chain, and in shift a macro takes a
+clock only on a cycle whose enable is high. A test that needs the macros clocked through shift
+would need ``scan_en`` at these 20 pins, which is a longer change.
+
 Clocking
 --------
 
