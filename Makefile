@@ -33,5 +33,6 @@ include flow/pictures.mk
 include flow/signoff.mk
 include scripts/checks.mk
 include eco/meco.mk
+include eco/lp_source.mk
 include eco/eco.mk
 include flow/dmm_950.mk

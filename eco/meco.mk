@@ -11,30 +11,36 @@ MECO_FUNCTION_OUT ?= build/signoff/meco-function
 
 .PHONY: meco-source meco-sums meco-bench meco-function
 
-# Checksums of the frozen sources and of the patch set. The file is rewritten only when a
-# checksum changes, so the copy follows the contents and not the timestamps.
-$(MECO_SUMS): meco-sums
-	@mkdir -p $(MECO_WORK)
-	@find $(MECO_FROZEN) design.json eco/overrun eco/meco.mk -type f ! -name '*.pyc' ! -path '*/__pycache__/*' \
-		| LC_ALL=C sort | xargs sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Copy, patch and cases of a revision
+# Arguments: the revision's variable prefix (which names _SOURCE, _SUMS, _PATCHES and _FROZEN),
+# its checksum target, its own files, and the generator of its design.json. The checksum file
+# covers the frozen sources and the revision's own files, and it is rewritten only when a
+# checksum changes, so the copy follows the contents and not the timestamps. Every hunk must
+# match its context exactly, with no reject or backup left. design.json is written last, so a
+# copy that failed on the way has none and is made again.
+define patched_copy
+$($(1)_SUMS): $(2)
+	@mkdir -p $$(@D)
+	@find $($(1)_FROZEN) design.json $(3) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' \
+		| LC_ALL=C sort | xargs sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-meco-sums:
+$(2):
 
-# Copy, patch and cases
-# Every hunk must match its context exactly, with no reject or backup left. design.json is
-# written last, so a copy that failed on the way has none and is made again.
-$(MECO_SOURCE)/design.json: $(MECO_SUMS)
-	rm -rf $(MECO_SOURCE)
-	mkdir -p $(MECO_SOURCE)
-	cp -r $(MECO_FROZEN) $(MECO_SOURCE)/
-	find $(MECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	for file in $(abspath $(MECO_PATCHES)); do \
-		patch -d $(MECO_SOURCE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+$($(1)_SOURCE)/design.json: $($(1)_SUMS)
+	rm -rf $($(1)_SOURCE)
+	mkdir -p $($(1)_SOURCE)
+	cp -r $($(1)_FROZEN) $($(1)_SOURCE)/
+	find $($(1)_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	for file in $(abspath $($(1)_PATCHES)); do \
+		patch -d $($(1)_SOURCE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $$$$file || exit 1; \
 	done
-	test -z "$$(find $(MECO_SOURCE) -name '*.rej' -o -name '*.orig')"
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(MECO_SOURCE)/model/cases.py
-	$(PYTHON) eco/overrun/design.py design.json $(MECO_SOURCE)
+	test -z "$$$$(find $($(1)_SOURCE) -name '*.rej' -o -name '*.orig')"
+	PYTHONDONTWRITEBYTECODE=1 $$(PYTHON) $($(1)_SOURCE)/model/cases.py
+	$$(PYTHON) $(4) design.json $($(1)_SOURCE)
+endef
+
+$(eval $(call patched_copy,MECO,meco-sums,eco/overrun eco/meco.mk,eco/overrun/design.py))
 
 meco-source: $(MECO_SOURCE)/design.json
 
