@@ -35,4 +35,5 @@ include scripts/checks.mk
 include eco/meco.mk
 include eco/lp_source.mk
 include eco/eco.mk
+include eco/lp.mk
 include flow/dmm_950.mk

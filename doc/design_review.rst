@@ -698,3 +698,59 @@ read keeps over 300 ps even if the macros slowed from TT to SS as BUFx2 does (1.
 294 ps for 240 ps). f00 gives no slack for the buffer read, so its margin rests on the typical macro
 model alone. Scaled by 950/850, the 2.13% IR drop of r05 is about 2.4%. Read latency and the drain
 rule are set in clocks and do not change.
+
+Review of the macro clock gates
+-------------------------------
+
+The plan of revision ``dmm_lp`` (run l01, and the specification's section on macro clock gating)
+was reviewed against the requirements and the specification alone. Each case is worked at SS for
+setup and at FF for hold, from the plan's tables, the RTL and the kit's Liberty, and a small
+netlist of the gate, a tie cell and a bank in OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Each enable net still ends at the macro's own enable pin too, which the macro still
+       times. At FF, ``ce_in`` of bank 2 has -0.5 ps of hold with the gate, bank 3 +3.4 and
+       bank 5 +4.9, while the plan's enable column shows only the gates' side (84.8, 83.8 and
+       89.7 ps), and the specification said the enables end at the gates.
+     - Low
+     - The specification names both endpoints. The hold stage repairs the macro's side next to
+       its pin, after the branch to the gate, which keeps the gate's 84.8 ps.
+     - The hold stage of run l02: one delay cell each on ``ce_in`` and ``we_in`` of bank 2.
+   * - L2
+     - The plan gives 31.3 ps of skew at FF from its own arrivals, where ``make skew`` on r09
+       reads 37.1 ps. The macros stay within the flops' range at FF, so the skew stays about
+       37.1 ps.
+     - Low
+     - Skew is quoted from ``make skew`` on the ECO's database, in both modes at both corners.
+     - ``make lp-skew`` on run l02.
+   * - L3
+     - The specification's Scan section said that every ``dmm_clock_gate`` has its test enable
+       on ``scan_en``; the 20 new gates have it tied low, so in shift a bank is clocked only on
+       cycles whose enable, decoded from the shifted flops, is 1.
+     - Low
+     - The Scan section names the exception. The tie stays: with SE held at 1 OpenSTA passes no
+       clock to the macro at all, and with SE on a tie cell the enable's checks remain.
+     - Specification, Scan; ``make lp-scan-shift`` on run l02.
+   * - L4
+     - The text's "16.4 ps later at SS, 6.3 ps at FF" holds for the banks only; the buffer macros
+       move 10.9 to 11.8 ps and 1.6 to 3.3 ps. The leaf buffers are faster by 17.6 ps (banks) and
+       23.4 ps (buffers), not 8; the least setup out of a macro is 333.9 ps, not 336.
+     - Low
+     - The specification gives the figures by macro kind.
+     - Specification, Macro clock gating in revision dmm_lp.
+
+The rest of the plan held. Every register that reads macro data loads only after an edge on
+which that macro was enabled, a buffer macro's read and write ports are never enabled on the same
+edge (reads go to the draining epoch and writes to the filling one, opposite in every cycle), and
+during reset the gate and the macro see the same enable on every edge. Hold at SS was not timed by
+the plan. Recomputed from the Liberty energies and the workload's enables, the power is about
+69.5 mW against the 78.0 mW goal, with at most 0.28 mW in the gates themselves.

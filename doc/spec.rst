@@ -570,17 +570,23 @@ proofs and the bench show.
 The change is made on the routed database of ``dmm`` (run r09) by a script. Each gate goes
 between the macro's leaf buffer and the clock pin, next to the pin, in the pin channel, and only
 the gates and their tie cells are legalized. The leaf buffer then drives one or two gate inputs
-and the gate drives the 25 fF pin. An ICGx8DC is used: its 34 ps at SS and 16 ps at FF are largely
-offset by the leaf buffer's lighter load, so the macro clocks arrive 16.4 ps later at SS and 6.3
-ps later at FF than in ``dmm`` (plan of run l01). The skew over every register stays under 40 ps
-at SS. An ICGx4 would arrive 34 ps later at SS and 15 ps at FF and leave 71 macro inputs under
-10 ps of hold at FF, against 15 with the ICGx8DC.
+in place of the 25 fF pins, which makes it 17.6 ps faster at SS for a bank and 23.4 ps for a
+buffer macro. An ICGx8DC is used: its 34 ps at SS and 16 ps at FF are largely offset by that, so
+the bank clocks arrive 16.4 ps later at SS and 6.3 ps later at FF than in ``dmm``, and the buffer
+macro clocks 10.9 to 11.8 ps and 1.6 to 3.3 ps later (plan of run l01). The macros stay inside the
+flops' range of arrivals at FF and end 7.7 ps after the latest flop at SS, so the skew over every
+register stays under 40 ps. An ICGx4 would arrive 34 ps later at SS and 15 ps at FF and leave 71
+macro inputs under 10 ps of hold at FF, against 15 with the ICGx8DC.
 
-The enables now end at the gates, which are clocked earlier than the macros by the gate's delay,
-so they lose about 40 ps of setup. The least is 39 ps at SS, at the write enables of the epoch 0
-buffers. The later macro clock gives the macro inputs that much less hold at FF, and the hold
-stage repairs those under its 2 ps margin on the data side, as in ``dmm``. The paths out of the
-macros lose the same 16 ps and keep at least 336 ps of setup at SS.
+Each enable net now ends at two pins, the gate's enable and the macro's own enable pin, which the
+macro still times. At the gate, which is clocked earlier than the macro by the gate's delay and
+has a longer setup than the macro, an enable loses about 40 ps of setup. The least is 39.0 ps at
+SS, at the write enables of the epoch 0 buffers. The later macro clock takes 8 ps of hold at FF
+from each bank input, its enable pin included, and the hold stage repairs those under its 2 ps
+margin on the data side, with delay cells next to the macro pin, after the branch to the gate,
+as in ``dmm``. The plan found one such input (``ce_in`` of bank 2, -0.5 ps) and one at 1.7 ps
+(a buffer macro of epoch 1). The paths out of the macros lose 12 to 17 ps and keep at least
+333.9 ps of setup at SS.
 
 The gates' test enables (SE) are tied low, one TIELO cell a macro, unlike the engine's other
 gates, whose SE is on ``scan_en``. The macros are in no scan chain, and in shift a macro takes a
@@ -932,8 +938,9 @@ chains by location, balanced in length (about 550 flops each for the estimated 4
 has only a QN output, so every stage inverts, and a chain inverts as many times as it has flops.
 The length and parity of each chain are given in the run records.
 
-Every ``dmm_clock_gate`` has its test enable (SE) on ``scan_en``, so the gates pass the clock in
-shift. No chain ends on the first stage of ``dmm_reset_sync``, because that flop samples
+Every ``dmm_clock_gate`` of the frozen RTL has its test enable (SE) on ``scan_en``, so the gates
+pass the clock in shift. The macro clock gates of revision ``dmm_lp`` are the exception: their SE
+is tied low (see `Macro clock gating in revision dmm_lp`_). No chain ends on the first stage of ``dmm_reset_sync``, because that flop samples
 ``rst_n`` asynchronously and its output can be metastable, which must not reach ``scan_out``.
 The memories are not in the chains.
 

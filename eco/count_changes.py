@@ -1,6 +1,7 @@
-# Carnallite-DMM I/O ECO: changed instances against the 2% limit, the spare cells, and the boundary
+# Carnallite-DMM ECO revisions: changed instances against the 2% limit, the spare cells, and the boundary
 #
-# Run as: openroad -python -no_init -exit eco/count_changes.py BASE.odb ECO.odb
+# Run as: openroad -python -no_init -exit eco/count_changes.py BASE.odb ECO.odb [--moved-ports PREFIX|none]
+# The I/O ECO moves the response pins (the default prefix resp); with none, every pin must stay.
 
 import os
 import sys
@@ -8,7 +9,6 @@ import sys
 import odb
 
 LIMIT = 0.02
-MOVED_PORTS = "resp"
 
 
 def physical(master):
@@ -46,8 +46,16 @@ def pins(block):
     return found
 
 
-base_block = load(sys.argv[1])
-eco_block = load(sys.argv[2])
+arguments = sys.argv[1:]
+MOVED_PORTS = "resp"
+if len(arguments) == 4 and arguments[2] == "--moved-ports":
+    MOVED_PORTS = None if arguments[3] == "none" else arguments[3]
+    arguments = arguments[:2]
+if len(arguments) != 2:
+    print("FAIL eco_cells: usage: count_changes.py BASE.odb ECO.odb [--moved-ports PREFIX|none]")
+    sys.exit(1)
+base_block = load(arguments[0])
+eco_block = load(arguments[1])
 failed = False
 
 # Instances
@@ -130,6 +138,13 @@ eco_pins = pins(eco_block)
 if set(base_pins) != set(eco_pins):
     print(f"FAIL eco_pins: the port lists differ ({sorted(set(base_pins) ^ set(eco_pins))[:3]})")
     failed = True
+elif MOVED_PORTS is None:
+    changed_pins = sorted(name for name in base_pins if base_pins[name] != eco_pins[name])
+    if changed_pins:
+        print(f"FAIL eco_pins: {len(changed_pins)} pins changed, such as {changed_pins[0]}")
+        failed = True
+    else:
+        print(f"PASS eco_pins: all {len(base_pins)} pins unchanged")
 else:
     others = sorted(name for name in base_pins if not name.startswith(MOVED_PORTS) and base_pins[name] != eco_pins[name])
     offsets = set()
