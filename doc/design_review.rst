@@ -15,7 +15,8 @@ found, and rows B1 to B3 the base margins that release 1.1 left open. Each fix n
 specification, or for rows F1 to F5 in the ECO's flow and the integration notes. Rows N1 to N12
 were first covered by checks of runs still to be made; each now names the run that covered it,
 or says what is still to be run.
-The last column names the testbench case or the run that covers it.
+Rows L1 to L4 are from the review of the plan of ``dmm_lp``'s macro clock gates (run l01), and
+rows H1 to H4 the findings on release 1.3. The last column names the testbench case or the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -754,3 +755,46 @@ edge (reads go to the draining epoch and writes to the filling one, opposite in 
 during reset the gate and the macro see the same enable on every edge. Hold at SS was not timed by
 the plan. Recomputed from the Liberty energies and the workload's enables, the power is about
 69.5 mW against the 78.0 mW goal, with at most 0.28 mW in the gates themselves.
+
+Findings on release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``make signoff`` started every level's steps at once. Release 1.3's step phase peaked at
+       47.6 GB of memory and 9.1 GB of swap, on a swap file added by hand, so a clean run on the
+       machine as it comes would run out of memory.
+     - High
+     - Each level's steps start when its own flow ends, within 40 GB and 15 threads of declared
+       needs measured on release 1.3's build (``flow/signoff_schedule.sh``,
+       ``flow/signoff_steps.txt``). The swap file is removed.
+     - ``make signoff-schedule-selftest`` (own checks) and the dry run. Open: no release has run
+       with it, and its five-level timeline is about 459 minutes (README, open items).
+   * - H2
+     - The README was about 31,000 characters with three pictures, the release histories inline
+       and a ``dmm_950`` column of run f01 while the release was f03's.
+     - Medium
+     - A short README with one picture and one targets table, a column a level; the histories
+       move to the Releases record.
+     - README. Its columns are from release 1.3 and run l02 until release 1.4 has run.
+   * - H3
+     - The layout pictures showed the M8 and M9 straps over the whole die, hiding the macro row,
+       the centre gap, the tag arrays and the pins.
+     - Low
+     - ``make unit-picture`` draws the macros, the cells by RTL unit and the pins, without grid,
+       fill or routing.
+     - ``runs/dmm_units_r09.png`` and ``runs/dmm_950_units_f03.png``.
+   * - H4
+     - ``dmm_950`` has +1.9 ps of setup at SS and +2.2 ps of hold at FF, and repair takes 24
+       sequential cells to SLVT (row G3).
+     - Low
+     - None asked; listed.
+     - README, open items.

@@ -12,7 +12,8 @@ west third of the south edge. The metal-only revision ``dmm_meco`` is the base w
 vias V1 to V3 differ from ``dmm``. The ECO revision ``dmm_eco`` is built on ``dmm_meco``: it moves
 the responses to the east third, where the relocated port of the operand network lands, is timed
 to tighter port budgets and keeps the held flag. The clock tree, the macros, the outline, the
-read latency and every other pin are the same in all three. ``dmm`` is equivalent to the frozen
+read latency and every other pin are the same in all three. The low-power revision ``dmm_lp``
+(see `Low-power revision dmm_lp`_) is built on ``dmm`` and is not yet part of a release. ``dmm`` is equivalent to the frozen
 RTL, and ``dmm_meco`` and ``dmm_eco`` to its patched copy, which differs in ``stat_overrun``
 alone. The cells and signal wires of ``dmm_eco`` differ from ``dmm_meco``'s on every layer up to
 M7 (see `Masks of the revisions`_). Which one is used depends on the operand network's
@@ -312,6 +313,96 @@ The table's ``dmm_950`` figures are from run f01 on a development build. Release
 eb6f7b3) signs off all four levels; its ``dmm_950`` (the same netlist and DEF as run f03) has
 56,702 cells, 6.0% SLVT, skew 47.1 ps at SS, 110.1 mW at the workload (estimate) and 2.37% static
 IR drop, with ``dmm``'s die, pins and pin order (Releases, section Release 1.3).
+
+Low-power revision dmm_lp
+-------------------------
+
+``dmm_lp`` is ``dmm`` with each macro clock pin behind a clock gate on that port's own enable: one
+gate for each bank and two for each buffer macro, 20 in all, with a tie cell a macro for their
+test enables. It is made on ``dmm``'s final database by a power ECO and drops into ``dmm``'s
+place: the die, the pins, their shapes, the pin order and the macro placement are ``dmm``'s
+(sign-off's frozen check, and ``make lp-count``), and the function is the same on every clock
+(sign-off's equivalence and RTL checks against the patched wrappers, and the wrapper proofs of
+the verification plan). Its views are under ``build/views/dmm_lp``.
+
+What differs is the clock at the macros and a few cells. The macro clocks arrive 10 to 17 ps
+later at SS and 2 to 7 ps later at FF than in ``dmm``, because each now passes a gate after its
+leaf buffer. The enables, which the gates now latch, keep at least 39 ps of setup at SS. The hold
+stage adds delay cells at the macro inputs that the later clock left under its margin. A macro
+behind a closed gate sees no clock edge, so its read data holds the last word. The block reads no
+macro data on such a clock. The gates' test enables are tied low, so in scan shift a macro is
+clocked only on a cycle whose enable is high (specification, Scan).
+
+The power at the workload is given below by group, as for ``dmm`` in `Power`_
+(``scripts/power_breakdown.py`` on the sign-off outputs of ``dmm`` in the release run of 1.3 and
+of ``dmm_lp`` in run l02, at TT in mode ``func``). Sign-off's figure adds the 33.0 mW assumed for
+the macros' arrays, which gating does not change: 69.1 mW for ``dmm_lp`` against 98.4 mW for
+``dmm``. The saving is the clock-pin energy of the typical-only SRAM model, 1.345 pJ an edge
+whether or not the macro is enabled. A real macro's idle clock energy may differ, so the saving
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - ``dmm`` (mW)
+     - ``dmm_lp`` (mW)
+     - Change (mW)
+   * - Banks (8)
+     - 19.50
+     - 6.40
+     - -13.10
+   * - Buffer macros (6)
+     - 28.29
+     - 12.43
+     - -15.86
+   * - Clock network (1,019 and 1,039 cells)
+     - 3.29
+     - 3.25
+     - -0.04
+   * - Registers (4,591)
+     - 2.48
+     - 2.48
+     - 0.00
+   * - Other logic
+     - 11.80
+     - 11.50
+     - -0.30
+   * - Total
+     - 65.37
+     - 36.06
+     - -29.31
+
+The clock network of ``dmm_lp`` counts the 20 macro gates with the tree. Other logic draws less
+because a macro behind a closed gate keeps its read data, where the model's output changed on
+every idle clock, so the read muxes switch less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dmm`` (release 1.3)
+     - ``dmm_lp`` (run l02)
+   * - Cells changed against ``dmm``
+     - 
+     - 46 added (20 gates, 14 ties, 12 hold delay cells), none removed, resized or moved
+   * - Macro clock arrival, SS
+     - 390.2 to 409.7 ps
+     - 411.2 to 429.4 ps
+   * - Macro clock arrival, FF
+     - 247.0 to 267.9 ps
+     - 259.4 to 285.3 ps
+   * - Clock skew over every register, SS and FF
+     - 29.9 and 37.1 ps
+     - 39.8 and 35.7 ps
+   * - Setup at SS, hold at FF
+     - +11.5 ps, +4.5 ps
+     - +16.5 ps, +1.8 ps
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on one routing marker and the record of a first run (run l02)
 
 Open items
 ----------

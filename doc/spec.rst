@@ -576,7 +576,10 @@ the bank clocks arrive 16.4 ps later at SS and 6.3 ps later at FF than in ``dmm`
 macro clocks 10.9 to 11.8 ps and 1.6 to 3.3 ps later (plan of run l01). The macros stay inside the
 flops' range of arrivals at FF and end 7.7 ps after the latest flop at SS, so the skew over every
 register stays under 40 ps. An ICGx4 would arrive 34 ps later at SS and 15 ps at FF and leave 71
-macro inputs under 10 ps of hold at FF, against 15 with the ICGx8DC.
+macro inputs under 10 ps of hold at FF, against 15 with the ICGx8DC. Routed (run l02), the gated nets add their wire, and
+the macro clocks arrive 15 to 21 ps later at SS and 8 to 13 ps at FF, up to 28 and 22 ps at the
+copy-2 macros of epoch 1, whose gates the legalizer placed 10 to 14 um from their pins. The skew
+over every register is 39.8 ps at SS and 35.7 ps at FF.
 
 Each enable net now ends at two pins, the gate's enable and the macro's own enable pin, which the
 macro still times. At the gate, which is clocked earlier than the macro by the gate's delay and

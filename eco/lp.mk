@@ -36,7 +36,7 @@ signoff-flow: signoff-flow-lp
 # l02: the hold stage's fallback route of every signal net peaked at 13.3 GB, and the whole flow
 # took about 190 minutes, most of it in that route
 SIGNOFF_FLOW_NEEDS_lp := 14.7 7 195
-SIGNOFF_STEPS_lp := lp-views signoff-dmm-lp lp-count lp-scan-shift lp-xstate-gates lp-skew lp-utilization \
+SIGNOFF_STEPS_lp := lp-views signoff-dmm-lp lp-count lp-count-selftest lp-scan-shift lp-xstate-gates lp-skew lp-utilization \
 	lp-vt-share lp-spares lp-proof
 
 # Plan of the gates at SS and FF on the base's final database and its sign-off parasitics
@@ -172,3 +172,25 @@ lp-spares:
 lp-power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py build/signoff/dmm
 	$(PYTHON) scripts/power_breakdown.py $(LP_SIGNOFF_OUT)
+
+# The count on a copy of the revision's database with 3% of the logic cells moved by one site, one
+# unused spare taken into use and two response pins swapped (eco/move_cells.tcl), where every
+# pin must stay
+LP_SELFTEST := build/checks/selftest/lp-count
+.PHONY: lp-count-selftest
+lp-count-selftest:
+	@rm -rf $(LP_SELFTEST) && mkdir -p $(LP_SELFTEST)
+	ODB=$(LP_RESULTS)/6_final.odb BAD_ODB=$(LP_SELFTEST)/moved.odb \
+		openroad -no_init -no_splash -exit eco/move_cells.tcl > $(LP_SELFTEST)/bad_input.log 2>&1
+	@if openroad -python -no_init -no_splash -exit eco/count_changes.py $(LP_BASE) $(LP_SELFTEST)/moved.odb \
+			--moved-ports none > $(LP_SELFTEST)/check.log 2>&1; then \
+		echo "FAIL selftest lp-count: passed on a database with 3% of the logic cells moved"; exit 1; \
+	elif ! grep -Eq "^FAIL eco_cells: [0-9]+ instances" $(LP_SELFTEST)/check.log; then \
+		echo "FAIL selftest lp-count: no instance count failure, see $(LP_SELFTEST)/check.log"; exit 1; \
+	elif ! grep -q "^FAIL eco_pins: 2 pins changed" $(LP_SELFTEST)/check.log; then \
+		echo "FAIL selftest lp-count: no pin failure, see $(LP_SELFTEST)/check.log"; exit 1; \
+	elif ! grep -Eq "^FAIL eco_spares: [0-9]+ spare cells" $(LP_SELFTEST)/check.log; then \
+		echo "FAIL selftest lp-count: no spare cell failure, see $(LP_SELFTEST)/check.log"; exit 1; \
+	else \
+		echo "PASS selftest lp-count: failed on the moved cells, the spare in use and the swapped pins as expected"; \
+	fi

@@ -12,7 +12,7 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
 release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
 and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03).
-``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
+``dmm_lp_change_l02.png`` shows the cells and wires of l02's change (gates, ties and delay cells). ``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
 ``dmm_950`` with the cells coloured by RTL unit and without the power grid, drawn by ``make
 unit-picture``. All four levels' rows of ``signoff.csv`` are those that the release run of 1.3 wrote
 (``runs/release-1.3.rst``). Slack is at the slow corner (setup) and the fast corner (hold) in
@@ -325,6 +325,30 @@ in each attempt.
      - 9
      - M1 to M4, VIA12 to VIA34
      - 6, 0
+
+The low-power revision (``dmm_lp``) has runs named l01 and on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 18 18
+
+   * - Run
+     - Base
+     - Stage
+     - Setup, hold (ps)
+     - Markers
+   * - `l01 <l01-gate-plan.rst>`_
+     - r09
+     - plan of the gates at SS and FF on the sign-off parasitics, six gate sizes: ICGx8DC, 16 ps
+       later at SS, 15 macro inputs under 10 ps of hold at FF
+     - +11.5 (unchanged), -0.5 at FF before repair
+     - not routed
+   * - `l02 <l02-power-eco.rst>`_
+     - r09
+     - the power ECO: 34 cells, 64 nets held-routed in three sessions; hold stage 12 delay cells,
+       held route not converging, every signal net routed again (8 passes); sign-off
+     - +16.5, +1.8 at FF (hold plans)
+     - 8, 2, 0 (held); 0 after 8 passes (whole)
 
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
 <release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from

@@ -34,29 +34,29 @@ share, spare cells, instance count, scan shift and four-state reset from the own
 from `signoff run`. Each column names the run whose netlist and DEF the
 release reproduced byte for byte. `dmm_eco` was routed anew by the release run.
 
-| Target | Specification | `dmm` (r09) | `dmm_meco` (m02) | `dmm_eco` (release 1.3) | `dmm_950` (f03) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
-| Setup at SS 0.63 V 100 C | WNS >= 0 at 1176 ps (`dmm_950`: 1052 ps) | +11.5 ps | +11.5 ps | +1.7 ps | +1.9 ps |
-| Hold at FF, TT, SS | no violation | +4.5, +11.0, +17.2 ps | +4.7, +10.7, +17.3 ps | +2.3, +12.0, +17.0 ps | +2.2, +10.5, +10.9 ps |
-| Port budgets outside | step 530, responses 470, status 530 ps (`dmm_eco`: step 590, responses 650 ps; `dmm_950`: 45%, 40%, 45%) | met | met | met | met |
-| Response pins | west third (`dmm_eco`: east third) | x = 73.2 to 122.7 um | unchanged | x = 254.8 to 304.4 um, order kept | unchanged |
-| Instances changed | none (`dmm_meco`), at most 2% (`dmm_eco`) | | 0, 9 nets routed again, 3 spares used | 663 of 1,091 | |
-| Read latency, rate, drain | 6 clocks, 2 reads and 1 write per clock, 256 clocks | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized, 54,544 placed | 54,544 | 54,902 | 56,702 |
-| Utilization | 50% at the start | 49.8% start, 53.2% final | 53.2% | 53.6% | 54.1% |
-| SLVT share | at most 25% | 0.5% | 0.5% | 0.6% | 6.0% |
-| Clock skew at SS, FF | at most 80 ps | 29.9, 37.1 ps | 29.9, 37.1 ps | 39.9, 37.4 ps | 47.1, 46.6 ps |
-| Clock slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | 39.7 ps | 51.7 ps |
-| Static IR drop | 3% per rail | 2.12% | 2.12% | 2.12% | 2.37% |
-| Power at the workload (estimate) | | 98.4 mW | 98.4 mW | 99.3 mW | 110.1 mW |
-| Spare cells | 1 to 2%, within 25 um | 561, 1.03%, 24.8 um | 3 of 561 used | 561 in place | 646, 1.14%, 24.1 um |
-| Global route overflow | none | 0 | not run (held route of nine nets) | 0 | 0 |
-| Detailed route | no marker | 0 | 0 | 0 after 8 passes | 0 |
-| DRC, LVS | clean | pass | pass | pass | pass |
-| Equivalence | with the RTL it is built from | frozen RTL | patched copy | patched copy | frozen RTL |
-| Scan shift, four-state reset | every chain, no unknown control | 8 chains of 573 to 574 flops, pass | pass | pass | pass |
-| Mutants, control mutants, lines and branches | 85%, 70%, 90% | 100% each | 100% each | 100% each | 100% each |
+| Target | Specification | `dmm` (r09) | `dmm_meco` (m02) | `dmm_eco` (release 1.3) | `dmm_950` (f03) | `dmm_lp` (l02, not released) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks | FAIL: 1 routing marker, no record row |
+| Setup at SS 0.63 V 100 C | WNS >= 0 at 1176 ps (`dmm_950`: 1052 ps) | +11.5 ps | +11.5 ps | +1.7 ps | +1.9 ps | +16.5 ps |
+| Hold at FF, TT, SS | no violation | +4.5, +11.0, +17.2 ps | +4.7, +10.7, +17.3 ps | +2.3, +12.0, +17.0 ps | +2.2, +10.5, +10.9 ps | +1.8, +13.8, +17.9 ps |
+| Port budgets outside | step 530, responses 470, status 530 ps (`dmm_eco`: step 590, responses 650 ps; `dmm_950`: 45%, 40%, 45%) | met | met | met | met | met |
+| Response pins | west third (`dmm_eco`: east third) | x = 73.2 to 122.7 um | unchanged | x = 254.8 to 304.4 um, order kept | unchanged | unchanged |
+| Instances changed | none (`dmm_meco`), at most 2% (`dmm_eco`) | | 0, 9 nets routed again, 3 spares used | 663 of 1,091 | | 46 added, 0 removed, resized or moved (0.08%) |
+| Read latency, rate, drain | 6 clocks, 2 reads and 1 write per clock, 256 clocks | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized, 54,544 placed | 54,544 | 54,902 | 56,702 | 54,590 |
+| Utilization | 50% at the start | 49.8% start, 53.2% final | 53.2% | 53.6% | 54.1% | 53.3% |
+| SLVT share | at most 25% | 0.5% | 0.5% | 0.6% | 6.0% | 0.5% |
+| Clock skew at SS, FF | at most 80 ps | 29.9, 37.1 ps | 29.9, 37.1 ps | 39.9, 37.4 ps | 47.1, 46.6 ps | 39.8, 35.7 ps |
+| Clock slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | 39.7 ps | 51.7 ps | 40.8 ps |
+| Static IR drop | 3% per rail | 2.12% | 2.12% | 2.12% | 2.37% | 1.32% |
+| Power at the workload (estimate) | | 98.4 mW | 98.4 mW | 99.3 mW | 110.1 mW | 69.1 mW (goal at most 78.0) |
+| Spare cells | 1 to 2%, within 25 um | 561, 1.03%, 24.8 um | 3 of 561 used | 561 in place | 646, 1.14%, 24.1 um | 561 in place, unused |
+| Global route overflow | none | 0 | not run (held route of nine nets) | 0 | 0 | 0 |
+| Detailed route | no marker | 0 | 0 | 0 after 8 passes | 0 | 0 (router), 1 (sign-off) |
+| DRC, LVS | clean | pass | pass | pass | pass | pass |
+| Equivalence | with the RTL it is built from | frozen RTL | patched copy | patched copy | frozen RTL | patched copy (gated wrappers) |
+| Scan shift, four-state reset | every chain, no unknown control | 8 chains of 573 to 574 flops, pass | pass | pass | pass | pass |
+| Mutants, control mutants, lines and branches | 85%, 70%, 90% | 100% each | 100% each | 100% each | 100% each | 100% each |
 
 Release 1.2's table is kept in [Releases](runs/releases.rst).
 
@@ -71,11 +71,24 @@ rules, scan shift, four-state reset, spare cells, the ECO's instance count and t
 count. The design is flat, so the flat-timing check across a hierarchy does not apply.
 `signoff/pending` is empty and holds no `tool:` row.
 
-Open items and weaknesses of release 1.3:
+`dmm_lp`, the low-power revision, gates each of the 20 macro clock pins by its port's own enable
+(specification, Macro clock gating in revision dmm_lp). Its column is from run l02 on a
+development build and is not a release: sign-off passed every check but two. One M4 end-of-line
+and spacing marker between VDD and `net22334` near the south edge, left by the hold stage's whole
+route, is not repaired, and the record check has no row for a first run of the level. The power
+goal is met: 69.1 mW against 78.0 (`dmm` 98.4 mW), an estimate that rests on the SRAM model's
+clock-pin energy. Its views were not written.
 
-- The step phase of `make signoff` starts every level's steps at once. It peaked at 47.6 GB of
-  memory and 9.1 GB of swap, on a swap file added for the run, so it does not fit the machine's
-  47 GB without swap. The steps need a bound on how many run at once.
+Open items and weaknesses:
+
+- Release 1.4 has not been run. `make signoff` now builds five levels with `dmm_lp`, and the
+  steps are bounded to 40 GB and 15 threads (`flow/signoff_schedule.sh`, own check
+  `signoff-schedule-selftest`); its dry run from measured needs takes about 459 minutes, over the
+  5 hours asked, because `dmm_lp`'s flow took about 190 minutes in l02. Its hold stage's held
+  route did not converge and every signal net was routed again, twice. Keeping the copy-2 gates
+  next to their pins should remove most of its hold repairs.
+- The step phase of release 1.3 started every level's steps at once and peaked at 47.6 GB of
+  memory and 9.1 GB of swap; the bound above replaces that, and has not yet run a whole release.
 - Margins of `dmm_950` are thin: setup +1.9 ps at SS, hold +2.2 ps at FF.
 - Margins of `dmm_eco` are thin too: setup +1.7 ps at SS, hold +2.3 ps at FF. Its skew at SS is
   39.9 ps, against 29.9 ps in `dmm_meco`.
@@ -91,19 +104,20 @@ Open items and weaknesses of release 1.3:
 The project needs these tools on the path: `signoff` (the sign-off tool), OpenROAD-flow-scripts
 at `$FLOW_HOME` with `openroad` and `yosys`, Verilator, Icarus Verilog, Python 3, the Debian
 package `patch`, KLayout's Python module in `openroad -python` (for `make unit-picture`),
-and, for `make model` only, rumur (Debian package `rumur`).
+SymbiYosys (`sby`) with Yices for the wrapper proofs, and, for `make model` only, rumur (Debian package `rumur`).
 
 The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It checks the lock and the test cases, runs the bench with coverage and mutants and the patched
-copy's bench, the flow through global placement, `signoff run --early` of every level (`dmm_950`
+It checks the lock and the test cases, runs the bench with coverage and mutants, the benches of
+both patched copies and the proofs of `dmm_lp`'s gated wrappers (each also on a wrong enable), the flow through global placement, `signoff run --early` of every level (`dmm_950`
 on its synthesized netlist), the floorplan and scan rules on the placed design and the four-state
 reset on the RTL.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off and own
-checks of each. It takes about 280 minutes. Make `build/` a link to an empty folder outside the
+checks of each. Release 1.3's run of four levels took about 280 minutes; with `dmm_lp` and the
+memory bound, the dry run (`make signoff-schedule-dry-run`) gives about 459. Make `build/` a link to an empty folder outside the
 checkout before you start, since a release run fills about 17 GB.
 
 | Command | What it does |
@@ -112,6 +126,7 @@ checkout before you start, since a release run fills about 17 GB.
 | `make bench`, `make function` | The bench, and the bench with mutants, through `signoff run` |
 | `make synth floorplan place cts global-route route finish` | The base's flow, stage by stage, under `build/flow` |
 | `make meco`, `make eco` | `dmm_meco` on the base, and the I/O ECO on `dmm_meco` |
+| `make lp`, `make lp-proof` | `dmm_lp` on the base, and the proofs of its gated macro wrappers |
 | `make STAGE-950` | Any target at the level `dmm_950`, such as `make finish-950` |
 | `make views`, `make own-checks` | Hand-off views and the own checks of the base |
 | `make unit-picture` | The layout picture by RTL unit (`UNIT_PICTURE_DATABASE`, `UNIT_PICTURE_OUT`) |
