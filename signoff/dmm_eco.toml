@@ -1,10 +1,10 @@
 include = ["signoff/dmm_eco.limits.toml", "signoff/dmm.limits.toml"]
-design = "build/meco/source/design.json"
+design = "design.json"
 
-# The ECO is made on revision dmm_meco and keeps its held overrun flag, so its netlist is compared
-# with the synthesis of the patched copy (make meco-source), and its bench is the patched copy's
+# The ECO is made on the base revision's final database and keeps the frozen function, so its
+# netlist is compared with the frozen RTL's synthesis, and its bench is the frozen RTL's
 [files]
-synth = "build/meco/synth/results/asap7/dmm/base/1_synth.v"
+synth = "build/flow/results/asap7/dmm/base/1_synth.v"
 odb = "build/eco/results/asap7/dmm/eco/6_final.odb"
 gds = "build/eco/results/asap7/dmm/eco/6_final.gds"
 
@@ -18,11 +18,11 @@ sdc = ["constraints/dmm_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/meco/source/tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/meco/source/tb/models/fakeregfile_128x64.v"]
+model = ["tb/models/fakeregfile_128x64.v"]
 
 [[crossing]]
 scheme = "reset"
@@ -36,13 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and the chains are stitched after global placement"
 
-# Against revision dmm_meco's final database
+# Against the base revision's final database
 # The response pins move and their paths get repeaters, so placement and the response pins'
 # shapes are not kept. The pin order is left out too: the status pins stay where they are, but
 # once the responses leave, stat_conflict is the first pin after the south-west corner, which
 # pin_order counts as a change. Every other pin's shape is held by pins.
 [frozen]
-start = "build/meco/results/asap7/dmm/meco/6_final.odb"
+start = "build/flow/results/asap7/dmm/base/6_final.odb"
 keep = ["logic", "clock_tree", "outline", "pins"]
 except = ["resp*"]
 reason = "the read-response bus moves to the east third of the south edge, where the relocated port of the operand network lands"
