@@ -4,7 +4,7 @@ ECO_WORK := build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/dmm/eco
 ECO_LOGS := $(ECO_WORK)/logs/asap7/dmm/eco
 ECO_REPORTS := $(ECO_WORK)/reports/asap7/dmm/eco
-ECO_BASE ?= $(MECO_RESULTS)/6_final.odb
+ECO_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_FUNC_SDC := constraints/dmm_eco_func.sdc
 ECO_SIGNOFF_OUT := build/signoff/dmm_eco
 ECO_SELFTEST := build/checks/selftest/eco-count
@@ -24,7 +24,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
 	$(MAKE) --no-print-directory eco-count
 
-# In make signoff the ECO is built after dmm_meco, and checked last
+# In make signoff the ECO is built after the base and dmm_meco, from the base's final database
 .PHONY: signoff-flow-eco
 SIGNOFF_LEVELS += eco
 signoff-flow-eco: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/6_final.png
@@ -78,7 +78,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill_hold.txt $(ECO_RESULTS)/6_0_
 $(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/save_image.tcl
 	DMM_IMAGE_STAGE=6_final $(ECO_ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=image_6_final > /dev/null
 
-# Instances added, removed, resized or moved, at most 2% of dmm_meco's, and the spare cells
+# Instances added, removed, resized or moved, at most 2% of the base's, and the spare cells
 eco-count:
 	openroad -python -no_init -no_splash -exit eco/count_changes.py $(ECO_BASE) $(ECO_RESULTS)/6_final.odb
 
