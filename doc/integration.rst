@@ -667,8 +667,10 @@ Scan
 ----
 
 The block has full scan in 8 chains, from ``scan_in[N]`` to ``scan_out[N]``, shifted at
-100 MHz with ``scan_en`` high. Every clock gate passes the clock while ``scan_en`` is high, and
-the memories are not in the chains. The scan flops have only an inverting output, so every stage
+100 MHz with ``scan_en`` high. Every clock gate passes the clock while ``scan_en`` is high,
+except the macro clock gates of ``dmm_lp``, whose test enables are tied low, so there a macro is
+clocked in shift only on a cycle whose enable is high. The memories are not in the chains. A scan
+shift can write the memories, so their contents are unknown after it. The scan flops have only an inverting output, so every stage
 inverts the data, and a chain with an odd number of flops delivers the complement of what was
 shifted in. The length and parity of each chain are given in the run records.
 

@@ -244,8 +244,8 @@ cycle that caused it and appears five clocks after it, in the same cycle as that
      - Strobe, while the draining epoch has pending entries
      - t+5
 
-The revisions ``dmm_meco`` and ``dmm_eco`` of release 1.2 hold ``stat_overrun`` instead of
-pulsing it, and the base revision ``dmm`` keeps the pulse. The held flag rises in the same cycle
+The revision ``dmm_meco`` holds ``stat_overrun`` instead of pulsing it. Every other revision
+(``dmm``, ``dmm_eco``, ``dmm_950`` and ``dmm_lp``) keeps the pulse of the frozen RTL. The held flag rises in the same cycle
 as the pulse and stays 1 until a configuration packet clears it, whatever map entry the packet
 sets. ``step_wr_config`` without ``step_wr_valid`` is no packet and clears nothing. Reset clears
 the flag as it clears every status output (see `Reset`_).
@@ -287,8 +287,8 @@ cycles from s+3 to min(s+256, s'+1), inclusive. The rule is:
    Every bank that holds at least one entry of the closed epoch is addressed by no read (valid, in
    range or not) in at least E cycles of its drain window.
 
-Under this rule every entry reaches its bank before the next swap, and the last bank write lands
-no more than 256 clocks after the swap. The proof is short: in every window cycle in which bank b
+Under this rule every entry is picked before the next swap (in cycle s'+2 at the latest, written
+at edge s'+4), and the last bank write lands no more than 256 clocks after the swap. The proof is short: in every window cycle in which bank b
 is free and still holds an entry, some entry is picked, because the picker never idles while a
 free bank has work. There are only E picks to make, so bank b is empty after E of its free
 cycles. The window's end at s'+1 is what makes a short emulated cycle after a partly filled epoch
@@ -375,19 +375,22 @@ Reset
 
 ``rst_n`` is synchronized inside the engine by two flip-flops, and every register in the engine is
 reset synchronously by their output, the *internal reset*. The internal reset empties both epochs,
-clears every valid bit of the pipeline, cancels every drain pick in flight, sets the address map
-to base 0 and size 0, and makes epoch A the filling epoch. It does not change the contents of the
+clears every valid bit of the pipeline, sets the address map to base 0 and size 0, and makes epoch
+A the filling epoch. It does not change the contents of the
 bank and buffer memories.
 
 ``rst_n`` must be held low for at least 4 clock periods of ``clk``, with the clock running. This
 covers one sample that may go metastable, the two synchronizer stages and the clock in which the
 internal reset clears the pipeline.
 
-While the internal reset is asserted every request is ignored, and all response and status outputs
-are 0 from the second clock after the internal reset asserts. A request presented within the six
-clocks before ``rst_n`` falls may or may not get its response. A response that does appear is
-correct. A drain write already picked before the internal reset asserts may still land in its
-bank. Staged entries that were not yet written are lost.
+Below, ``rst_n`` falls in cycle f, and a *late first stage* is the first synchronizer flop
+resolving a metastable sample to 1. While the internal reset is asserted every request is ignored.
+With ``rst_n`` falling in cycle f, every response and status output is 0 from cycle f+3 (f+4 with
+a late first stage). A request presented within the six clocks before ``rst_n`` falls may or may
+not get its response. A response that does appear is correct. Its status bits appear with its
+responses or not at all, and are correct when they appear. A drain write picked before the
+internal reset asserts lands in its bank (a pick in cycle f+1 or earlier, f+2 with a late first
+stage). No entry is picked after that, and the entries not yet picked are lost.
 
 The first clock in which the engine accepts a request is, in the worst case, the third full clock
 period after ``rst_n`` rises. Requests presented in the first full clock after the rise are always
@@ -402,4 +405,7 @@ Scan
 
 In scan shift (``scan_en`` = 1) every flip-flop of the engine shifts through one of the eight
 chains, from ``scan_in[N]`` to ``scan_out[N]``. Clock gates pass the clock while ``scan_en`` is
-high. The memories are not in the chains. In operation ``scan_en`` must be held at 0.
+high, except the macro clock gates of ``dmm_lp``, whose test enables are tied low, so there a
+macro is clocked in shift only on a cycle whose enable is high. The memories are not in the
+chains. A scan shift can write the memories, so their contents are unknown after it. In operation
+``scan_en`` must be held at 0.
