@@ -12,9 +12,11 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
 release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
 and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03).
-``dmm_lp_change_l02.png`` shows the cells and wires of l02's change (gates, ties and delay cells). ``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
+``dmm_lp_change_l02.png`` shows the cells and wires of l02's change (gates, ties and delay cells). ``dmm_eco_units_e12.png`` and ``dmm_eco_final_e12.png`` show ``dmm_eco`` of run e12, built on
+``dmm``, by RTL unit and routed; its rows of ``signoff.csv`` are those that e12's sign-off run
+wrote. ``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
 ``dmm_950`` with the cells coloured by RTL unit and without the power grid, drawn by ``make
-unit-picture``. All four levels' rows of ``signoff.csv`` are those that the release run of 1.3 wrote
+unit-picture``. The rows of ``dmm``, ``dmm_meco`` and ``dmm_950`` in ``signoff.csv`` are those that the release run of 1.3 wrote
 (``runs/release-1.3.rst``). Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
@@ -241,6 +243,15 @@ changed against the base (at most 1,077).
      - +1.7 (sign-off)
      - 0 after eight passes (router and sign-off)
      - 663
+   * - `e12 <e12-io-eco-on-dmm.rst>`_
+     - ``dmm`` rebuilt on a new machine, the same hold-stage lines and figures as release 1.3's
+     - GDS and whole sign-off run against the frozen RTL, SIGNOFF PASS; the same sign-off fails
+       on the ECO built from ``dmm_meco`` (equivalence and six gate-level cases, on
+       ``stat_overrun``)
+     - +183.2 (final report)
+     - +2.1 (sign-off)
+     - 0 after eight passes (router and sign-off)
+     - 705
 
 The 950 MHz grade (``dmm_950``) has runs named f00 and on, with the columns of the base's table.
 

@@ -34,19 +34,19 @@ dmm_950,wire_length_um,765695
 dmm_eco,bench_drain_clocks,178
 dmm_eco,bench_reads_per_clock,2
 dmm_eco,bench_writes_per_clock,1
-dmm_eco,cell_area_um2,7369.45
+dmm_eco,cell_area_um2,7369.67
 dmm_eco,core_area_um2,27601.7
 dmm_eco,die_area_um2,29561.2
 dmm_eco,excepted_endpoints,4
 dmm_eco,exceptions,6
-dmm_eco,hold_slack_ns,0.002342
+dmm_eco,hold_slack_ns,0.000376
 dmm_eco,max_delays_ns,0.588
 dmm_eco,period_ns,1.176
-dmm_eco,power_mw,99.2521
-dmm_eco,setup_slack_ns,0.001694
-dmm_eco,synth_cells,48308
+dmm_eco,power_mw,99.2759
+dmm_eco,setup_slack_ns,0.002109
+dmm_eco,synth_cells,48034
 dmm_eco,timed_endpoints,21666
-dmm_eco,wire_length_um,779976
+dmm_eco,wire_length_um,781395
 dmm_meco,bench_drain_clocks,178
 dmm_meco,bench_reads_per_clock,2
 dmm_meco,bench_writes_per_clock,1
