@@ -798,3 +798,15 @@ Findings on release 1.3
      - Low
      - None asked; listed.
      - README, open items.
+   * - H5
+     - ``dmm_eco`` of releases 1.2 and 1.3 is not equivalent to the frozen RTL: built on
+       ``dmm_meco``'s final database, it holds ``stat_overrun`` until a configuration packet where
+       the frozen RTL pulses it for one clock, which the requirements' I/O ECO may not change.
+       Its sign-off compared it with the patched copy's synthesis and bench, and its frozen table
+       and instance count with ``dmm_meco``'s database, so no check held it to the frozen RTL.
+     - High
+     - The I/O ECO starts from ``dmm``'s final database. ``dmm_eco``'s sign-off takes the frozen
+       RTL's bench, cases and synthesis, and ``dmm``'s database for its frozen table and its
+       instance count.
+     - Run e12: that sign-off fails on the ECO built from ``dmm_meco`` and passes (SIGNOFF PASS, 29 checks) on the ECO built
+       from ``dmm``.

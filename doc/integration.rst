@@ -6,25 +6,23 @@ strip of aspect ratio 5:1 with the cluster on its north edge and the operand net
 edge. The outline is fixed at RTL freeze: the die is 380.16 x 77.76 um (29,561 um2) with a core
 of 375.84 x 73.44 um (run r04), and the LEF gives it.
 
-Three revisions ship in release 1.2, and release 1.3 adds the grade ``dmm_950``. The base revision ``dmm`` has the read responses on the
-west third of the south edge. The metal-only revision ``dmm_meco`` is the base with the held
-``stat_overrun`` (see `Release 1.2`_), made of spare cells and metal only: only M1 to M4 and the
-vias V1 to V3 differ from ``dmm``. The ECO revision ``dmm_eco`` is built on ``dmm_meco``: it moves
-the responses to the east third, where the relocated port of the operand network lands, is timed
-to tighter port budgets and keeps the held flag. The clock tree, the macros, the outline, the
-read latency and every other pin are the same in all three. The low-power revision ``dmm_lp``
-(see `Low-power revision dmm_lp`_) is built on ``dmm`` and is not yet part of a release. ``dmm`` is equivalent to the frozen
-RTL, and ``dmm_meco`` and ``dmm_eco`` to its patched copy, which differs in ``stat_overrun``
-alone. The cells and signal wires of ``dmm_eco`` differ from ``dmm_meco``'s on every layer up to
-M7 (see `Masks of the revisions`_). Which one is used depends on the operand network's
-floorplan and on whether the chip wants the held flag.
+The levels are these. The base revision ``dmm`` has the read responses on the west third of the
+south edge. The metal-only revision ``dmm_meco`` is the base with the held ``stat_overrun`` (see
+`Release 1.2`_), made of spare cells and metal only: only M1 to M4 and the vias V1 to V3 differ
+from ``dmm``. The ECO revision ``dmm_eco`` is built on ``dmm``'s final database: it moves the
+responses to the east third, where the relocated port of the operand network lands, and is timed
+to tighter port budgets. The clock tree, the macros, the outline, the read latency and every other
+pin are the same in all three. ``dmm``, ``dmm_eco`` and the 950 MHz grade ``dmm_950`` are
+equivalent to the frozen RTL, with ``stat_overrun`` as a one-clock pulse; ``dmm_meco`` alone is
+equivalent to the patched copy, which differs in ``stat_overrun`` alone. The low-power revision
+``dmm_lp`` (see `Low-power revision dmm_lp`_) is built on ``dmm`` and is not part of a release.
+The cells and signal wires of ``dmm_eco`` differ from ``dmm``'s on every layer up to M7 (see
+`Masks of the revisions`_). Which one is used depends on the operand network's floorplan and on
+whether the chip wants the held flag.
 
-A chip that keeps the frozen function, with ``stat_overrun`` as a one-clock pulse, takes ``dmm``
-with the responses on the west third. With the responses on the east third it takes ``dmm_eco``
-of release 1.1 (commit 1ffab6a), which is built on ``dmm`` of that release and is equivalent to
-the frozen RTL. Release 1.2's ``dmm_eco`` carries the held flag and has no frozen-function
-counterpart in that release. The 950 MHz grade ``dmm_950`` is built from the frozen RTL, so it has
-the one-clock ``stat_overrun`` of ``dmm`` and the responses on the west third.
+``dmm_eco`` as described here is that of run e12 (commit 82bf7a7, SIGNOFF PASS on a development build, not yet in a release). The ``dmm_eco`` of releases 1.2 and 1.3
+was built on ``dmm_meco`` and holds the flag; that of release 1.1 (commit 1ffab6a) was built on
+``dmm`` of that release and is equivalent to the frozen RTL.
 
 Pins
 ----
@@ -58,10 +56,9 @@ route on M1 to M7, and M8 and M9 carry the power grid.
 Boundary of the ECO revision
 ----------------------------
 
-``dmm_eco`` is made from the final database of ``dmm_meco`` by a script, not by a new run of the
-flow, so everything that the chip sees at the boundary is the same as in ``dmm`` and ``dmm_meco``
-except the 130 response pins and the two port budgets (and ``stat_overrun``'s behaviour, which
-``dmm_meco`` brings). The response pins keep their layer (M5), their size, their pitch of 0.384 um and
+``dmm_eco`` is made from the final database of ``dmm`` by a script, not by a new run of the
+flow, so everything that the chip sees at the boundary is the same as in ``dmm`` except the 130
+response pins and the two port budgets. The response pins keep their layer (M5), their size, their pitch of 0.384 um and
 their order. Only the bus moves along the south edge, by whole pitches, so each pin stays on the
 track it had.
 
@@ -126,21 +123,20 @@ database finds the base layers, the clock tree, the pins and their order, the ou
 layer from V4 to M9 unchanged.
 
 Although the boundary changes only at the response pins, ``dmm_eco`` is a full-mask revision of
-``dmm`` and of ``dmm_meco``, not a metal fix. The ECO changes cells in the base layers and routes
-every signal net again, so every layer from the base layers to M7 differs. The figures below
-are from ``make eco-count`` against ``dmm_meco``'s final database in the release run of 1.2.
+``dmm``, not a metal fix. The ECO changes cells in the base layers and routes every signal net
+again, so every layer from the base layers to M7 differs. The figures below are from ``make
+eco-count`` against ``dmm``'s final database in run e12.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Layers
-     - ``dmm_eco`` against ``dmm_meco``
+     - ``dmm_eco`` against ``dmm``
    * - Base layers
-     - 358 cells added, 299 resized and 267 moved, none removed: 663 instances of the 1,091 that
-       2% of ``dmm_meco``'s 54,558 allows. The 561 spare cells keep their places and masters;
-       the three that ``dmm_meco`` uses stay in use, and the 492 unused logic spares stay tied
-       with open outputs. Fill is removed and placed again over the whole die.
+     - 356 cells added, 343 resized and 268 moved, none removed: 705 instances of the 1,091 that
+       2% of ``dmm``'s 54,558 allows. The 561 spare cells keep their places and masters, and the 495 unused logic spares stay
+       tied with open outputs. Fill is removed and placed again over the whole die.
    * - M1
      - The pins of the added, resized and moved cells, and the vias by which every signal net
        reaches its cell pins
@@ -152,16 +148,14 @@ are from ``make eco-count`` against ``dmm_meco``'s final database in the release
 
 The clock tree's cells and their placement, the 14 macros, the outline and every pin other than
 the 130 response pins are unchanged (sign-off frozen check and ``make eco-count``). The script
-keeps the clock nets' wires, but in release 1.2 the detailed router stopped at a clock gate's pin
-without an access point, and the clock net ``clock_sub_tap_3_clk`` was then routed again; in
-release 1.1 the router made short detours on eight of the 1,001 clock nets (a comparison of the
-final DEFs of r07 and e07). The skew over every register is 39.9 ps at SS in ``dmm_eco``,
-against 29.9 ps in ``dmm`` and ``dmm_meco``.
+keeps the clock nets' wires, except those that a kept wire splits on a global-route grid line
+over a clock pin, which it routes again (two nets in e12). The skew over every register is
+36.4 ps at SS in ``dmm_eco``, against 29.9 ps in ``dmm``.
 
-No signal path of ``dmm_eco`` keeps the wires of ``dmm_meco``, so none keeps its timing either.
-Every signal path was timed and signed off again on the ECO's own extraction. Its hold stage,
-after the detailed route, found no endpoint below its 2 ps margin in release 1.2, and its setup
-plan swapped two cells to SLVT, which took setup at SS from -1.5 to +1.8 ps.
+No signal path of ``dmm_eco`` keeps the wires of ``dmm``, so none keeps its timing either. Every
+signal path was timed and signed off again on the ECO's own extraction. Its hold stage, after the detailed
+route, added one delay cell; the worst hold at FF is +0.4 ps at sign-off, below the stage's 2 ps
+margin but met. Its setup plan made no swap, and setup at SS is +2.1 ps.
 
 Port timing
 -----------
@@ -214,39 +208,39 @@ slack is the worst over the group against the revision's own budgets.
    * - Figure
      - ``dmm`` (release 1.2, = r09)
      - ``dmm_meco`` (release 1.2, = m02)
-     - ``dmm_eco`` (release 1.2)
+     - ``dmm_eco`` (run e12)
    * - Insertion delay, SS / FF (ps)
      - 406.4 / 263.7
      - 406.4 / 263.7
-     - 408.1 / 265.1
+     - 409.5 / 266.1
    * - Skew over every register, SS / FF (ps)
      - 29.9 / 37.1
      - 29.9 / 37.1
-     - 39.9 / 37.4
+     - 36.4 / 40.0
    * - Response output setup slack at SS (ps)
      - met (sign-off)
      - met (sign-off)
-     - +171.3
+     - +183.2
    * - Response output hold slack at FF (ps)
      - met (sign-off)
      - met (sign-off)
-     - +102.4
+     - +106.0
    * - Step bus input setup slack at SS (ps)
      - met (sign-off)
      - met (sign-off)
-     - +186.7
+     - +187.4
    * - Status output setup slack at SS (ps)
      - met (sign-off)
      - met (sign-off)
-     - +383.0
+     - +405.8
    * - Worst setup slack at SS (ps)
      - +11.5 (sign-off)
      - +11.5 (sign-off)
-     - +1.8 (sign-off)
+     - +2.1 (sign-off)
    * - Worst hold slack, SS / FF (ps)
      - +17.2 / +4.5 (sign-off)
      - +17.3 / +4.7 (sign-off)
-     - +17.0 / +2.3 (sign-off)
+     - +17.6 / +0.4 (sign-off)
    * - Power at the workload, TT (mW, estimate)
      - 98.4 (sign-off, see `Power`_)
      - 98.4 (sign-off)
@@ -256,11 +250,9 @@ slack is the worst over the group against the revision's own budgets.
      - 2.12%
      - 2.12%
 
-Every column is the release run of 1.2 (commit a940326); the final netlists of ``dmm`` and
-``dmm_meco`` in it equal those of runs r09 and m02. The ECO's port figures come from its final
-report. In release 1.1 the same figures were, for ``dmm`` (r07) and ``dmm_eco`` (e08): insertion
-delay 449.4 and 460.0 ps at SS, skew 76.6 and 71.7 ps at SS, responses +168.3 ps, step bus
-+147.9 ps, worst hold +1.9 and +8.2 ps at FF, 98.1 and 99.0 mW.
+The columns of ``dmm`` and ``dmm_meco`` are the release run of 1.2 (commit a940326), whose final
+netlists equal those of runs r09 and m02 and of release 1.3; the column of ``dmm_eco`` is run e12.
+The ECO's port figures come from its final report.
 
 Speed grade dmm_950
 -------------------
@@ -510,11 +502,9 @@ Release 1.2). It ships three revisions:
        M1 to M4 and the vias V1 to V3 change against ``dmm`` of release 1.2. Pins, outline,
        clock tree and every other output are those of ``dmm``.
    * - ``dmm_eco``
-     - The responses on the east third, as in release 1.1, and the held ``stat_overrun`` of
-       ``dmm_meco``, on whose final database it is built. Its unused spares stay in place and
-       tied. It is equivalent to the patched RTL of ``dmm_meco``, not to the frozen RTL, which
-       departs from the requirements' statement that the I/O ECO keeps the frozen function:
-       the one difference is ``stat_overrun``.
+     - In this release, the responses on the east third, as in release 1.1, built on
+       ``dmm_meco``'s final database and holding its flag. Its unused spares stay in place and
+       tied.
 
 Every view of every revision changes against release 1.1, since the base is rebuilt. Within
 release 1.2 the views differ as follows (``make views``, ``make views-meco`` and ``make
@@ -550,12 +540,12 @@ views-eco``, each under ``build/views/LEVEL``, the cell named ``dmm`` in each).
      - Unchanged
      - Unchanged
 
-The held flag. In ``dmm`` ``stat_overrun`` is a one-clock pulse. In ``dmm_meco`` and ``dmm_eco``,
-once set it stays 1 until a configuration packet clears it; it reads 0 from the second clock
+The held flag. In ``dmm``, ``dmm_eco`` and ``dmm_950`` ``stat_overrun`` is a one-clock pulse. In
+``dmm_meco``, once set it stays 1 until a configuration packet clears it; it reads 0 from the second clock
 after the packet's cycle, an overrun reported in the clearing clock keeps it at 1, and a reset
 clears it (interface document, Status outputs). Every other output is the same, cycle by cycle.
-Logic that counts pulses of ``stat_overrun`` must instead read it as a sticky flag with those
-revisions and clear it with a configuration packet.
+Logic that counts pulses of ``stat_overrun`` must instead read it as a sticky flag with that
+revision and clear it with a configuration packet.
 
 Reset
 -----
@@ -600,8 +590,8 @@ power figure that rests on the macros is therefore an estimate, and the hand-off
 block carries the same limitation.
 
 The power at the workload is given below by group, from sign-off's power of each instance at TT
-in mode ``func`` (``scripts/power_breakdown.py`` on the sign-off outputs of each level in the
-release run of 1.2). The clock network is every cell between ``clk`` and the clock pins, traced
+in mode ``func`` (``scripts/power_breakdown.py`` on the sign-off outputs of ``dmm`` and
+``dmm_meco`` in the release run of 1.2, and of ``dmm_eco`` in run e12). The clock network is every cell between ``clk`` and the clock pins, traced
 in the final netlist, which gives 519 clock tree cells and 500 clock gates. Registers are the
 4,591 scan flops, the 66 spare flops among them, and other logic is every other standard cell,
 the logic spares and ties among them. Fill, decap and tap cells draw nothing in these models.
@@ -633,7 +623,7 @@ the logic spares and ties among them. Fill, decap and tap cells draw nothing in 
    * - Clock network (1,019 cells)
      - 3.29
      - 3.29
-     - 3.29
+     - 3.30
      - 0.004
    * - Registers (4,591)
      - 2.48
@@ -643,17 +633,17 @@ the logic spares and ties among them. Fill, decap and tap cells draw nothing in 
    * - Other logic
      - 11.80
      - 11.80
-     - 12.69
+     - 12.71
      - 0.056
    * - Total
      - 65.37
      - 65.37
-     - 66.25
+     - 66.28
      - 1.878
 
 Sign-off's power figure (98.4 mW for ``dmm`` and ``dmm_meco``, 99.3 mW for ``dmm_eco``) is
 33.0 mW higher, because sign-off adds the SRAM power assumed for the IR analysis (above) to each
-macro's own figure. The ECO's extra 0.88 mW is in the other logic, in the buffers and inverters
+macro's own figure. The ECO's extra 0.91 mW is in the other logic, in the buffers and inverters
 that it added or resized; the held flag's three spare cells change the total by less than
 0.01 mW. In release 1.1 the totals were 65.08 mW (``dmm``, r07) and 66.01 mW (``dmm_eco``, e08).
 

@@ -244,8 +244,8 @@ cycle that caused it and appears five clocks after it, in the same cycle as that
      - Strobe, while the draining epoch has pending entries
      - t+5
 
-The revision ``dmm_meco`` holds ``stat_overrun`` instead of pulsing it. Every other revision
-(``dmm``, ``dmm_eco``, ``dmm_950`` and ``dmm_lp``) keeps the pulse of the frozen RTL. The held flag rises in the same cycle
+The revision ``dmm_meco`` holds ``stat_overrun`` instead of pulsing it. ``dmm``, ``dmm_eco`` and
+``dmm_950`` are equivalent to the frozen RTL and keep the pulse, and so does ``dmm_lp``. The held flag rises in the same cycle
 as the pulse and stays 1 until a configuration packet clears it, whatever map entry the packet
 sets. ``step_wr_config`` without ``step_wr_valid`` is no packet and clears nothing. Reset clears
 the flag as it clears every status output (see `Reset`_).
@@ -376,17 +376,15 @@ Reset
 ``rst_n`` is synchronized inside the engine by two flip-flops, and every register in the engine is
 reset synchronously by their output, the *internal reset*. The internal reset empties both epochs,
 clears every valid bit of the pipeline, sets the address map to base 0 and size 0, and makes epoch
-A the filling epoch. It does not change the contents of the
-bank and buffer memories.
+A the filling epoch. It does not change the contents of the bank and buffer memories.
 
 ``rst_n`` must be held low for at least 4 clock periods of ``clk``, with the clock running. This
 covers one sample that may go metastable, the two synchronizer stages and the clock in which the
 internal reset clears the pipeline.
 
-Below, ``rst_n`` falls in cycle f, and a *late first stage* is the first synchronizer flop
-resolving a metastable sample to 1. While the internal reset is asserted every request is ignored.
-With ``rst_n`` falling in cycle f, every response and status output is 0 from cycle f+3 (f+4 with
-a late first stage). A request presented within the six clocks before ``rst_n`` falls may or may
+While the internal reset is asserted every request is ignored. Below, a *late first stage* is
+the first synchronizer flop resolving a metastable sample to 1. With ``rst_n`` falling in cycle f,
+every response and status output is 0 from cycle f+3 (f+4 with a late first stage). A request presented within the six clocks before ``rst_n`` falls may or may
 not get its response. A response that does appear is correct. Its status bits appear with its
 responses or not at all, and are correct when they appear. A drain write picked before the
 internal reset asserts lands in its bank (a pick in cycle f+1 or earlier, f+2 with a late first

@@ -21,40 +21,48 @@ empty build folder:
 |---|---|---|
 | `dmm` | the frozen RTL (33407f4) | the base at 850 MHz, with 561 spare cells and the responses on the west third |
 | `dmm_meco` | `dmm`'s final database (`make meco`) | `stat_overrun` held until a configuration packet, from 3 spare cells and metal only (M1 to M4, V1 to V3) |
-| `dmm_eco` | `dmm_meco`'s final database (`make eco`) | the I/O ECO: responses on the east third, with tighter port budgets |
+| `dmm_eco` | `dmm`'s final database (`make eco`) | the I/O ECO: responses on the east third, with tighter port budgets |
 | `dmm_950` | the frozen RTL, at 1052 ps (`make finish-950`) | the grade for 950 MHz clusters, a drop-in with `dmm`'s outline, pins and pin order |
 
-`dmm_meco` and `dmm_eco` are checked against a patched copy of the frozen RTL (`make meco-source`),
-which differs only in `stat_overrun`.
+`dmm_meco` is checked against a patched copy of the frozen RTL (`make meco-source`), which
+differs only in `stat_overrun`: it alone holds the flag. `dmm`, `dmm_eco` and `dmm_950` are
+equivalent to the frozen RTL, whose `stat_overrun` is a one-clock pulse.
+
+Release 1.3's `dmm_eco` was built on `dmm_meco`'s final database and holds the flag, which the
+I/O ECO of the requirements may not change. `dmm_eco` is now built on `dmm`'s: the one in this
+README is run e12's ([record](runs/e12-io-eco-on-dmm.rst)), SIGNOFF PASS on a development build, and is not yet in a
+release. The I/O ECO on `dmm_meco` is built by `make eco` at commit 6837105, the last at which it
+starts there.
 
 ## Targets and results
 
-Figures are from the release run of 1.3 ([record](runs/release-1.3.rst), `runs/signoff.csv`): skew, SLVT
-share, spare cells, instance count, scan shift and four-state reset from the own checks, the rest
-from `signoff run`. Each column names the run whose netlist and DEF the
-release reproduced byte for byte. `dmm_eco` was routed anew by the release run.
+Figures are from the release run of 1.3 ([record](runs/release-1.3.rst)) for `dmm`, `dmm_meco`
+and `dmm_950`, from run e12 for `dmm_eco` and from run l02 for `dmm_lp`: skew, SLVT share, spare
+cells, instance count, scan shift and four-state reset from the own checks, the rest from
+`signoff run`. Each released column names the run whose netlist and DEF the release reproduced
+byte for byte.
 
-| Target | Specification | `dmm` (r09) | `dmm_meco` (m02) | `dmm_eco` (release 1.3) | `dmm_950` (f03) | `dmm_lp` (l02, not released) |
+| Target | Specification | `dmm` (r09) | `dmm_meco` (m02) | `dmm_eco` (e12, not released) | `dmm_950` (f03) | `dmm_lp` (l02, not released) |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks | FAIL: 1 routing marker, no record row |
-| Setup at SS 0.63 V 100 C | WNS >= 0 at 1176 ps (`dmm_950`: 1052 ps) | +11.5 ps | +11.5 ps | +1.7 ps | +1.9 ps | +16.5 ps |
-| Hold at FF, TT, SS | no violation | +4.5, +11.0, +17.2 ps | +4.7, +10.7, +17.3 ps | +2.3, +12.0, +17.0 ps | +2.2, +10.5, +10.9 ps | +1.8, +13.8, +17.9 ps |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 29 checks | PASS, 28 checks | FAIL: 1 routing marker, no record row |
+| Setup at SS 0.63 V 100 C | WNS >= 0 at 1176 ps (`dmm_950`: 1052 ps) | +11.5 ps | +11.5 ps | +2.1 ps | +1.9 ps | +16.5 ps |
+| Hold at FF, TT, SS | no violation | +4.5, +11.0, +17.2 ps | +4.7, +10.7, +17.3 ps | +0.4, +7.6, +17.6 ps | +2.2, +10.5, +10.9 ps | +1.8, +13.8, +17.9 ps |
 | Port budgets outside | step 530, responses 470, status 530 ps (`dmm_eco`: step 590, responses 650 ps; `dmm_950`: 45%, 40%, 45%) | met | met | met | met | met |
 | Response pins | west third (`dmm_eco`: east third) | x = 73.2 to 122.7 um | unchanged | x = 254.8 to 304.4 um, order kept | unchanged | unchanged |
-| Instances changed | none (`dmm_meco`), at most 2% (`dmm_eco`) | | 0, 9 nets routed again, 3 spares used | 663 of 1,091 | | 46 added, 0 removed, resized or moved (0.08%) |
+| Instances changed | none (`dmm_meco`), at most 2% (`dmm_eco`) | | 0, 9 nets routed again, 3 spares used | 705 of 1,091 | | 46 added, 0 removed, resized or moved (0.08%) |
 | Read latency, rate, drain | 6 clocks, 2 reads and 1 write per clock, 256 clocks | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 | 5, 2.0 and 1.0, 178 |
-| Standard cells | about 48,000 (estimate) | 48,034 synthesized, 54,544 placed | 54,544 | 54,902 | 56,702 | 54,590 |
+| Standard cells | about 48,000 (estimate) | 48,034 synthesized, 54,544 placed | 54,544 | 54,900 | 56,702 | 54,590 |
 | Utilization | 50% at the start | 49.8% start, 53.2% final | 53.2% | 53.6% | 54.1% | 53.3% |
-| SLVT share | at most 25% | 0.5% | 0.5% | 0.6% | 6.0% | 0.5% |
-| Clock skew at SS, FF | at most 80 ps | 29.9, 37.1 ps | 29.9, 37.1 ps | 39.9, 37.4 ps | 47.1, 46.6 ps | 39.8, 35.7 ps |
+| SLVT share | at most 25% | 0.5% | 0.5% | 0.7% | 6.0% | 0.5% |
+| Clock skew at SS, FF | at most 80 ps | 29.9, 37.1 ps | 29.9, 37.1 ps | 36.4, 40.0 ps | 47.1, 46.6 ps | 39.8, 35.7 ps |
 | Clock slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | 39.7 ps | 51.7 ps | 40.8 ps |
 | Static IR drop | 3% per rail | 2.12% | 2.12% | 2.12% | 2.37% | 1.32% |
 | Power at the workload (estimate) | | 98.4 mW | 98.4 mW | 99.3 mW | 110.1 mW | 69.1 mW (goal at most 78.0) |
-| Spare cells | 1 to 2%, within 25 um | 561, 1.03%, 24.8 um | 3 of 561 used | 561 in place | 646, 1.14%, 24.1 um | 561 in place, unused |
+| Spare cells | 1 to 2%, within 25 um | 561, 1.03%, 24.8 um | 3 of 561 used | 561 in place, unused | 646, 1.14%, 24.1 um | 561 in place, unused |
 | Global route overflow | none | 0 | not run (held route of nine nets) | 0 | 0 | 0 |
 | Detailed route | no marker | 0 | 0 | 0 after 8 passes | 0 | 0 (router), 1 (sign-off) |
 | DRC, LVS | clean | pass | pass | pass | pass | pass |
-| Equivalence | with the RTL it is built from | frozen RTL | patched copy | patched copy | frozen RTL | patched copy (gated wrappers) |
+| Equivalence | with the RTL it is built from | frozen RTL | patched copy | frozen RTL | frozen RTL | patched copy (gated wrappers) |
 | Scan shift, four-state reset | every chain, no unknown control | 8 chains of 573 to 574 flops, pass | pass | pass | pass | pass |
 | Mutants, control mutants, lines and branches | 85%, 70%, 90% | 100% each | 100% each | 100% each | 100% each | 100% each |
 
@@ -90,14 +98,12 @@ Open items and weaknesses:
 - The step phase of release 1.3 started every level's steps at once and peaked at 47.6 GB of
   memory and 9.1 GB of swap; the bound above replaces that, and has not yet run a whole release.
 - Margins of `dmm_950` are thin: setup +1.9 ps at SS, hold +2.2 ps at FF.
-- Margins of `dmm_eco` are thin too: setup +1.7 ps at SS, hold +2.3 ps at FF. Its skew at SS is
-  39.9 ps, against 29.9 ps in `dmm_meco`.
+- Margins of `dmm_eco` are thin: hold +0.4 ps at FF at the input `step_wr_offset[7]`, below
+  the hold stage's 2 ps margin, which its one delay cell did not reach; setup +2.1 ps at SS
+  (run e12).
 - Design review row G3 is open in part: repair still takes 24 flops, latches or clock gates of
   `dmm_950` to SLVT.
 - The SRAMs have typical-only views, so timing and power through them are estimates.
-- `dmm_eco` is equivalent to the patched RTL, not to the frozen one. That departs from the
-  requirements' I/O ECO, which keeps the frozen function. A chip that keeps the frozen function
-  with the responses on the east third takes release 1.1's `dmm_eco` (integration notes).
 
 ## Building and testing
 
@@ -125,7 +131,7 @@ checkout before you start, since a release run fills about 17 GB.
 | `make cases`, `make model` | The test cases from the reference model, and the Murphi models (outside CI) |
 | `make bench`, `make function` | The bench, and the bench with mutants, through `signoff run` |
 | `make synth floorplan place cts global-route route finish` | The base's flow, stage by stage, under `build/flow` |
-| `make meco`, `make eco` | `dmm_meco` on the base, and the I/O ECO on `dmm_meco` |
+| `make meco`, `make eco` | `dmm_meco` on the base, and the I/O ECO on the base |
 | `make lp`, `make lp-proof` | `dmm_lp` on the base, and the proofs of its gated macro wrappers |
 | `make STAGE-950` | Any target at the level `dmm_950`, such as `make finish-950` |
 | `make views`, `make own-checks` | Hand-off views and the own checks of the base |
