@@ -14,8 +14,11 @@ The picture (`make unit-picture`) shows `dmm` of release 1.3 (= run r09): the ma
 the north edge with the step bus entering the centre gap, the two tag arrays spread along the
 strip under it, and the responses on the west third of the south edge.
 
-Release 1.3 (commit eb6f7b3) ships four levels, each signed off by one `make signoff` from an
-empty build folder:
+The tree builds four levels. `dmm`, `dmm_meco` and `dmm_950` are those of release 1.3 (commit
+eb6f7b3), each signed off by one `make signoff` from an empty build folder. `dmm_eco` is run
+e12's ([record](runs/e12-io-eco-on-dmm.rst)), signed off on a development build and not yet in a
+release. Release 1.3's `dmm_eco` was built on `dmm_meco`'s final database and, like it, holds
+`stat_overrun` until a configuration packet.
 
 | Level | Built from | What it is |
 |---|---|---|
@@ -25,14 +28,11 @@ empty build folder:
 | `dmm_950` | the frozen RTL, at 1052 ps (`make finish-950`) | the grade for 950 MHz clusters, a drop-in with `dmm`'s outline, pins and pin order |
 
 `dmm_meco` is checked against a patched copy of the frozen RTL (`make meco-source`), which
-differs only in `stat_overrun`: it alone holds the flag. `dmm`, `dmm_eco` and `dmm_950` are
-equivalent to the frozen RTL, whose `stat_overrun` is a one-clock pulse.
+differs only in `stat_overrun`: of the four, it alone holds the flag. `dmm`, `dmm_eco` and
+`dmm_950` are equivalent to the frozen RTL, whose `stat_overrun` is a one-clock pulse.
 
-Release 1.3's `dmm_eco` was built on `dmm_meco`'s final database and holds the flag, which the
-I/O ECO of the requirements may not change. `dmm_eco` is now built on `dmm`'s: the one in this
-README is run e12's ([record](runs/e12-io-eco-on-dmm.rst)), SIGNOFF PASS on a development build, and is not yet in a
-release. The I/O ECO on `dmm_meco` is built by `make eco` at commit 6837105, the last at which it
-starts there.
+The I/O ECO of the requirements may not change `stat_overrun`, so `make eco` builds it on `dmm`'s
+final database; commit 6837105 is the last at which it starts on `dmm_meco`'s.
 
 ## Targets and results
 
