@@ -51,7 +51,7 @@ $(ECO_RESULTS)/6_0_io_eco_hold.txt: $(ECO_RESULTS)/6_0_io_eco.odb flow/hold_extr
 	$(call HOLD_PLAN,6_0_io_eco,$(ECO_ORFS),$(ECO_LOGS),$(ECO_FUNC_SDC))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_io_eco_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
-		flow/route_splice.tcl flow/hold_route_all.tcl
+		flow/route_splice.tcl flow/hold_route_all.tcl flow/route_check.tcl
 	$(call HOLD_FIX,6_0_io_eco,$(ECO_ORFS),$<,$(ECO_FUNC_SDC),$(ECO_LOGS))
 
 $(ECO_RESULTS)/6_1_fill_hold.txt: $(ECO_RESULTS)/6_1_fill.odb

@@ -95,7 +95,7 @@ $(LP_RESULTS)/6_0_lp_routed_hold.txt: $(LP_RESULTS)/6_0_lp_routed.odb flow/hold_
 	$(call HOLD_PLAN,6_0_lp_routed,$(LP_ORFS),$(LP_LOGS),$(LP_FUNC_SDC))
 
 $(LP_RESULTS)/6_1_fill.odb: $(LP_RESULTS)/6_0_lp_routed_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
-		flow/route_splice.tcl flow/hold_route_all.tcl
+		flow/route_splice.tcl flow/hold_route_all.tcl flow/route_check.tcl
 	$(call HOLD_FIX,6_0_lp_routed,$(LP_ORFS),$<,$(LP_FUNC_SDC),$(LP_LOGS))
 
 $(LP_RESULTS)/6_1_fill_hold.txt: $(LP_RESULTS)/6_1_fill.odb

@@ -121,6 +121,53 @@ ROUTE_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
 route-count:
 	$(PYTHON) flow/route_markers.py ROUTE $(ROUTE_LOG) $(ROUTE_REPORT)
 
+# The rule check of flow/route_check.tcl and its repair (ROUTE_CHECK), on the base's final database
+# and on a copy with two signal nets each given an M4 wire over a VDD shape (flow/route_check_bad.tcl)
+# The check must find no marker on the final database, and on the copy markers that name those two
+# nets alone; the repair of the copy must then end with a check without a marker.
+ROUTE_CHECK_SELFTEST := build/checks/selftest/route-check
+ROUTE_CHECK_SELFTEST_RESULTS = $(ROUTE_CHECK_SELFTEST)/$(1)/results/asap7/dmm/base
+ROUTE_CHECK_SELFTEST_LOGS = $(ROUTE_CHECK_SELFTEST)/$(1)/logs/asap7/dmm/base
+.PHONY: route-check-selftest route-check-selftest-force
+route-check-selftest: $(FLOW_RESULTS)/6_final.odb flow/route_check.tcl flow/route_check_bad.tcl
+	@rm -rf $(ROUTE_CHECK_SELFTEST)
+	@for case in good bad; do mkdir -p $(call ROUTE_CHECK_SELFTEST_RESULTS,$$case); \
+		cp $(FLOW_RESULTS)/6_final.sdc $(call ROUTE_CHECK_SELFTEST_RESULTS,$$case)/6_1_fill.sdc; done
+	cp $(FLOW_RESULTS)/6_final.odb $(call ROUTE_CHECK_SELFTEST_RESULTS,good)/6_1_fill.odb
+	ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(call ROUTE_CHECK_SELFTEST_RESULTS,bad)/6_1_fill.odb \
+		openroad -no_init -no_splash -exit flow/route_check_bad.tcl > $(ROUTE_CHECK_SELFTEST)/bad_input.log 2>&1 \
+		|| { cat $(ROUTE_CHECK_SELFTEST)/bad_input.log; exit 1; }
+	grep "^BAD" $(ROUTE_CHECK_SELFTEST)/bad_input.log
+	sed -n 's/^BAD net \([^:]*\):.*/\1/p' $(ROUTE_CHECK_SELFTEST)/bad_input.log | sort -u > $(ROUTE_CHECK_SELFTEST)/bad_nets.txt
+	@test $$(wc -l < $(ROUTE_CHECK_SELFTEST)/bad_nets.txt) = 2 \
+		|| { echo "FAIL selftest route-check: the bad input does not name two nets"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call ROUTE_CHECK_SELFTEST_RESULTS,good)/6_1_fill.checked \
+		> $(ROUTE_CHECK_SELFTEST)/good.log 2>&1; good=$$?; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call ROUTE_CHECK_SELFTEST_RESULTS,bad)/6_1_fill.checked \
+		> $(ROUTE_CHECK_SELFTEST)/bad.log 2>&1; bad=$$?; \
+	grep -h "^CHECK\|^PASS\|^FAIL" $(ROUTE_CHECK_SELFTEST)/good.log $(ROUTE_CHECK_SELFTEST)/bad.log; \
+	good_check=$(call ROUTE_CHECK_SELFTEST_LOGS,good)/6_0_check_1.log; \
+	bad_first=$(call ROUTE_CHECK_SELFTEST_LOGS,bad)/6_0_check_1.log; \
+	bad_last=$(call ROUTE_CHECK_SELFTEST_LOGS,bad)/6_0_check_2.log; \
+	if [ $$good != 0 ] || ! grep -q "^CHECK check_whole_die markers 0$$" $$good_check || [ -e $(call ROUTE_CHECK_SELFTEST_LOGS,good)/6_0_check_2.log ]; then \
+		echo "FAIL selftest route-check: no clean check of the final database, see $(ROUTE_CHECK_SELFTEST)/good.log"; exit 1; \
+	elif ! grep -q "^CHECK check_whole_die markers [1-9]" $$bad_first; then \
+		echo "FAIL selftest route-check: no marker on the bad input, see $$bad_first"; exit 1; \
+	elif ! sed -n 's/^CHECK nets_to_route_again 2: //p' $$bad_first | tr ' ' '\n' | sort \
+			| cmp -s - $(ROUTE_CHECK_SELFTEST)/bad_nets.txt; then \
+		echo "FAIL selftest route-check: the nets to route again are not the two bad nets, see $$bad_first"; exit 1; \
+	elif [ $$bad != 0 ] || ! grep -q "^CHECK check_whole_die markers 0$$" $$bad_last; then \
+		echo "FAIL selftest route-check: the repair of the bad input left markers, see $(ROUTE_CHECK_SELFTEST)/bad.log"; exit 1; \
+	else \
+		echo "PASS selftest route-check: no marker on the final database; markers on the two bad nets, which the repair routed again clean"; \
+	fi
+
+# The check and repair of one case's 6_1_fill.odb, as in the hold stage
+$(ROUTE_CHECK_SELFTEST)/%/results/asap7/dmm/base/6_1_fill.checked: route-check-selftest-force
+	$(call ROUTE_CHECK,$(ORFS) WORK_HOME=$(ROUTE_CHECK_SELFTEST)/$*,$(call ROUTE_CHECK_SELFTEST_LOGS,$*))
+	touch $@
+route-check-selftest-force:
+
 # Repair of the routed database's shorts, tried in run r06b and not part of the flow: it left more
 # markers than it removed. It writes 5_4_repair.odb beside the routed database.
 route-repair: $(FLOW_RESULTS)/5_route.odb flow/route_extract.tcl flow/route_repair.tcl
@@ -232,10 +279,47 @@ HOLD_FIX = rm -f $@ $(dir $@)6_0_hold* && \
 				grep -q "^HOLD route again" $$log && [ $$attempt -lt 3 ] || exit 1; \
 			done && \
 			grep "^HOLD" $$log && \
-			$(PYTHON) flow/route_markers.py HOLD $$log $(HOLD_REPORT); \
+			$(PYTHON) flow/route_markers.py HOLD $$log $(HOLD_REPORT) && \
+			$(call ROUTE_CHECK,$(2),$(5)); \
 		fi && \
 		test -f $@; \
 	fi
+
+# The rule check of the fallback route over the whole die (flow/route_check.tcl), and its repair
+# The router's own count of the route of every signal net leaves out some rules against a special
+# net's shapes, so the route that the fallback writes (6_1_fill.odb) is checked again over the whole
+# die. The signal nets at its markers lose their wires and are routed with every other net held and
+# a keep-out at each marker, and their wires are copied back into 6_1_fill.odb (flow/route_held.tcl
+# and flow/route_splice.tcl, with the held nets at a marker of a session released into the next, for
+# at most four sessions). The whole die is then checked again, for at most three checks, and the
+# stage fails unless the last check has no marker. Arguments: flow command, log folder.
+ROUTE_CHECK_REPORT = $(subst /logs/,/reports/,$(2))/6_0_check_drc.rpt
+ROUTE_CHECK = for check in 1 2 3; do \
+		rm -f $(dir $@)6_0_check_*; \
+		ROUTE_CHECK_DATABASE=6_1_fill ROUTE_HELD_STEM=6_0_check ROUTE_HELD_TAG=CHECK \
+			$(1) run RUN_SCRIPT=flow/route_check.tcl RUN_LOG_NAME_STEM=6_0_check_$$check > /dev/null || exit 1; \
+		grep "^CHECK" $(2)/6_0_check_$$check.log | grep -v "^CHECK check_supply"; \
+		grep -q "^CHECK check_whole_die markers 0$$" $(2)/6_0_check_$$check.log && break; \
+		[ $$check -lt 3 ] || { echo "CHECK: the route of every signal net still has markers"; exit 1; }; \
+		export ROUTE_HELD_STEM=6_0_check ROUTE_HELD_TAG=CHECK ROUTE_HELD_RELEASE=1 ROUTE_SPLICE_OUT=6_1_fill \
+			ROUTE_SPLICE_SDC=$(abspath $(dir $@))/6_0_check_edit.sdc; \
+		repaired=0; \
+		for session in 1 2 3 4; do \
+			rm -f $(ROUTE_CHECK_REPORT); \
+			$(1) run RUN_SCRIPT=flow/route_held.tcl RUN_LOG_NAME_STEM=6_0_check_route > /dev/null || exit 1; \
+			grep "^CHECK" $(2)/6_0_check_route.log; \
+			if $(PYTHON) flow/route_markers.py CHECK $(2)/6_0_check_route.log $(ROUTE_CHECK_REPORT); then \
+				$(1) run RUN_SCRIPT=flow/route_splice.tcl RUN_LOG_NAME_STEM=6_0_check_splice > /dev/null || exit 1; \
+				grep "^CHECK" $(2)/6_0_check_splice.log | grep -v "^CHECK wire "; \
+				if grep -q "^CHECK drc_tiles [0-9]* markers_on_routed_nets 0$$" $(2)/6_0_check_splice.log; then \
+					repaired=1; break; \
+				fi; \
+			else \
+				grep -q "^CHECK nets_to_release [1-9]" $(2)/6_0_check_route.log || break; \
+			fi; \
+		done; \
+		[ $$repaired = 1 ] || { echo "CHECK: the repair's held route left markers"; exit 1; }; \
+	done
 
 HOLD_CHECK = awk '$$4 < 0 { print "HOLD still failing:", $$0; failed = 1 } END { exit failed }' $@
 
@@ -246,7 +330,7 @@ $(FLOW_RESULTS)/5_4_clock_hold.txt: $(FLOW_RESULTS)/5_4_clock.odb flow/hold_extr
 	$(call HOLD_PLAN,5_4_clock,$(ORFS_ROUTE),$(FLOW_LOGS),$(FLOW_FUNC_SDC))
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_clock_hold.txt flow/hold_fix.tcl flow/route_held.tcl \
-		flow/route_splice.tcl flow/hold_route_all.tcl flow/route_markers.py
+		flow/route_splice.tcl flow/hold_route_all.tcl flow/route_markers.py flow/route_check.tcl
 	$(call HOLD_FIX,5_4_clock,$(ORFS_ROUTE),$<,$(FLOW_FUNC_SDC),$(FLOW_LOGS))
 
 $(FLOW_RESULTS)/6_1_fill_hold.txt: $(FLOW_RESULTS)/6_1_fill.odb
