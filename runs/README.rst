@@ -12,12 +12,13 @@ r07, ``dmm_route_r08.png`` the routed trial of r08 with spares and the clock rul
 ``dmm_meco`` in release 1.2), ``dmm_eco_final_1.2.png`` the final layout of ``dmm_eco`` in
 release 1.2, ``dmm_950_final_f01.png`` and ``dmm_950_final_f02.png`` the final layouts of runs f01
 and f02 of the 950 MHz grade, ``dmm_950_final_1.3.png`` that of ``dmm_950`` in release 1.3 (= f03).
-``dmm_lp_change_l02.png`` shows the cells and wires of l02's change (gates, ties and delay cells). ``dmm_eco_units_e12.png`` and ``dmm_eco_final_e12.png`` show ``dmm_eco`` of run e12, built on
+``dmm_lp_change_l02.png`` and ``dmm_lp_change_l03.png`` show the cells and wires of l02's and l03's
+changes (gates, ties and delay cells). ``dmm_eco_units_e12.png`` and ``dmm_eco_final_e12.png`` show ``dmm_eco`` of run e12, built on
 ``dmm``, by RTL unit and routed; its rows of ``signoff.csv`` are those that e12's sign-off run
 wrote. ``dmm_units_r09.png`` and ``dmm_950_units_f03.png`` show the same final databases of ``dmm`` and
 ``dmm_950`` with the cells coloured by RTL unit and without the power grid, drawn by ``make
 unit-picture``. The rows of ``dmm``, ``dmm_meco`` and ``dmm_950`` in ``signoff.csv`` are those that the release run of 1.3 wrote
-(``runs/release-1.3.rst``). Slack is at the slow corner (setup) and the fast corner (hold) in
+(``runs/release-1.3.rst``). Its ``dmm_lp`` rows are those that l03's sign-off run wrote. Slack is at the slow corner (setup) and the fast corner (hold) in
 mode ``func``, from the flow's own reports unless the record says that a sign-off run gave it.
 Overflow is the global router's total. DRC is the detailed router's final count. Area is the
 standard-cell area without macros, taps or fill.
@@ -360,6 +361,12 @@ The low-power revision (``dmm_lp``) has runs named l01 and on.
        held route not converging, every signal net routed again (8 passes); sign-off
      - +16.5, +1.8 at FF (hold plans)
      - 8, 2, 0 (held); 0 after 8 passes (whole)
+   * - `l03 <l03-whole-die-check.rst>`_
+     - r09 (rebuilt, same bytes)
+     - the hold stage's whole-die check after its fallback route of every signal net: one M4
+       marker against VDD found and routed again with a keep-out; sign-off, SIGNOFF PASS
+     - +18.0, +1.1 at FF (sign-off)
+     - 0 after the whole route; 1 against VDD in the check, 0 after its repair; 0 in sign-off
 
 `release-1.0 <release-1.0.rst>`_ records the ``make signoff`` of both revisions at commit 6415610. `release-1.1
 <release-1.1.rst>`_ records the clean ``make signoff`` of both revisions at commit 1ffab6a, from

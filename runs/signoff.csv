@@ -47,6 +47,22 @@ dmm_eco,setup_slack_ns,0.002109
 dmm_eco,synth_cells,48034
 dmm_eco,timed_endpoints,21666
 dmm_eco,wire_length_um,781395
+dmm_lp,bench_drain_clocks,178
+dmm_lp,bench_reads_per_clock,2
+dmm_lp,bench_writes_per_clock,1
+dmm_lp,cell_area_um2,7287.39
+dmm_lp,core_area_um2,27601.7
+dmm_lp,die_area_um2,29561.2
+dmm_lp,excepted_endpoints,4
+dmm_lp,exceptions,6
+dmm_lp,hold_slack_ns,0.00109
+dmm_lp,max_delays_ns,0.588
+dmm_lp,period_ns,1.176
+dmm_lp,power_mw,69.0588
+dmm_lp,setup_slack_ns,0.018044
+dmm_lp,synth_cells,48054
+dmm_lp,timed_endpoints,21706
+dmm_lp,wire_length_um,751634
 dmm_meco,bench_drain_clocks,178
 dmm_meco,bench_reads_per_clock,2
 dmm_meco,bench_writes_per_clock,1
