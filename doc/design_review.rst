@@ -777,14 +777,14 @@ Findings on release 1.3
        needs measured on release 1.3's build (``flow/signoff_schedule.sh``,
        ``flow/signoff_steps.txt``). The swap file is removed.
      - ``make signoff-schedule-selftest`` (own checks) and the dry run. Open: no release has run
-       with it, and its five-level timeline is about 459 minutes (README, open items).
+       with it, and its five-level timeline is about 463 minutes (README, open items).
    * - H2
      - The README was about 31,000 characters with three pictures, the release histories inline
        and a ``dmm_950`` column of run f01 while the release was f03's.
      - Medium
      - A short README with one picture and one targets table, a column a level; the histories
        move to the Releases record.
-     - README. Its columns are from release 1.3 and run l02 until release 1.4 has run.
+     - README. Its columns are from release 1.3 and runs e12 and l03 until release 1.4 has run.
    * - H3
      - The layout pictures showed the M8 and M9 straps over the whole die, hiding the macro row,
        the centre gap, the tag arrays and the pins.

@@ -376,25 +376,25 @@ every idle clock, so the read muxes switch less.
 
    * - Figure
      - ``dmm`` (release 1.3)
-     - ``dmm_lp`` (run l02)
+     - ``dmm_lp`` (run l03)
    * - Cells changed against ``dmm``
      - 
      - 46 added (20 gates, 14 ties, 12 hold delay cells), none removed, resized or moved
    * - Macro clock arrival, SS
      - 390.2 to 409.7 ps
-     - 411.2 to 429.4 ps
+     - 411.4 to 431.3 ps
    * - Macro clock arrival, FF
      - 247.0 to 267.9 ps
-     - 259.4 to 285.3 ps
+     - 259.5 to 287.0 ps
    * - Clock skew over every register, SS and FF
      - 29.9 and 37.1 ps
-     - 39.8 and 35.7 ps
+     - 40.2 and 37.1 ps
    * - Setup at SS, hold at FF
      - +11.5 ps, +4.5 ps
-     - +16.5 ps, +1.8 ps
+     - +18.0 ps, +1.1 ps
    * - Sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL on one routing marker and the record of a first run (run l02)
+     - SIGNOFF PASS, 29 checks
 
 Open items
 ----------

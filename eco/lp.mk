@@ -32,10 +32,11 @@ lp: $(LP_RESULTS)/6_final.odb $(LP_REPORTS)/6_final.png $(LP_REPORTS)/6_final_ch
 SIGNOFF_LEVELS += lp
 signoff-flow-lp: $(LP_RESULTS)/6_final.odb $(LP_REPORTS)/6_final.png $(LP_REPORTS)/6_final_change.png $(LP_SYNTH)
 signoff-flow: signoff-flow-lp
-# Its flow's memory peak, threads and minutes for the step scheduler (flow/signoff.mk), from run
-# l02: the hold stage's fallback route of every signal net peaked at 13.3 GB, and the whole flow
-# took about 190 minutes, most of it in that route
-SIGNOFF_FLOW_NEEDS_lp := 14.7 7 195
+# Its flow's memory peak, threads and minutes for the step scheduler (flow/signoff.mk): the hold
+# stage's fallback route of every signal net peaked at 13.3 GB in run l02 (memory was not sampled
+# in l03), and the whole flow took about 197 minutes in run l03, most of it in that route, with
+# about 15 minutes in its whole-die check and repair
+SIGNOFF_FLOW_NEEDS_lp := 14.7 7 200
 SIGNOFF_STEPS_lp := lp-views signoff-dmm-lp lp-count lp-count-selftest lp-scan-shift lp-xstate-gates lp-skew lp-utilization \
 	lp-vt-share lp-spares lp-proof
 
